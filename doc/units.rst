@@ -48,8 +48,9 @@ Table 1 gives the modules.
 2 Data path (adc_clk)
 =====================
 
-Table 2 gives the signals from capture to the lanes. ``rst`` is the ADC
-domain's synchronized reset, active high.
+Table 2 gives the signals from capture to the lanes. Every module takes its
+domain's synchronized reset as an asynchronous, active-low ``rst_n`` from
+drtx_reset_sync.
 
 .. table:: Table 2. Data path signals
 
@@ -84,7 +85,7 @@ writes its tag word first and its 65 payload words as they fill.
 =======
 
 Table 3 gives a lane's signals apart from those above. Line-domain signals are
-on line_clk, with ``line_rst`` the line domain's synchronized reset.
+on line_clk, reset by the line domain's synchronized ``line_rst_n``.
 
 .. table:: Table 3. Lane signals
 
