@@ -218,7 +218,8 @@ a frame by its SYNC word and counts the following 216 words.
 ---------
 
 A frame is 217 words and carries one group. Bit fields are sent most
-significant bit first, ten bits per word. Table 5 gives its layout.
+significant bit first, ten bits per word, and the first bit of each line word
+is bit 9. Table 5 gives its layout.
 
 .. table:: Table 5. Frame layout
 
@@ -240,8 +241,9 @@ inverted. Its check value over the ASCII string 123456789 is 0xFC891918.
 6.3 Frame start
 ---------------
 
-The fill of a lane is the number of words written to its buffer and not yet
-committed. A lane starts a frame when all of the following hold:
+The fill of a lane is the number of words written to its buffer from the
+first word of the group that the next frame carries, so a committed frame's
+group no longer counts. A lane starts a frame when all of the following hold:
 
 - the line domain has received its configuration since its last reset,
 - the synchronized hold is low,
@@ -282,7 +284,9 @@ previous SYNC word, whichever is later, provided that the fill allows it.
 
 A hold may last up to 150 µs. At every set point from 66 to 88 words, a hold
 of 150 µs or less discards no group, provided that the previous hold ended at
-least 1.0 ms earlier. The plan derives this bound.
+least 1.0 ms earlier and the line clock is at most 1,000 ppm slower than the
+ADC clock. A slower line clock drains the buffer more slowly after a hold and
+lengthens the gap that the second hold needs. The plan derives these bounds.
 
 7 Register ring
 ===============
