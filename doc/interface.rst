@@ -91,6 +91,10 @@ Table 2 gives what a reset of one domain alone does.
                 The ring reset flag is set.
    ============ ==================================================================================================
 
+A flag event or counter step that occurs in the three ring_clk periods before
+a reset of its own domain may be lost, because the snapshot that carries it is
+cleared by that reset.
+
 After a reset of the ADC or line domain, neither lane starts a frame until the
 configuration has been transferred into that domain again, so the data path
 never runs on a configuration that differs from the register file. The
@@ -444,6 +448,8 @@ resource.
                                                      for the synchronized hold to be low.
    Reset of a data-path domain during a transfer     The transfer is repeated after that domain leaves reset.
    Command with a wrong check                        Ignored; response bit 31 set.
+   Reset of a data-path domain during a BIST run     The run's pass and fail bits are not valid, and the run
+                                                     must be requested again.
    Hold that rises as a frame ends                   The frame is sent again unless the hold was seen after the
                                                      commit (section 6.4).
    ================================================= ===========================================================
