@@ -1,0 +1,264 @@
+# ============================================================================
+# Makefile  Trieste-DRTX build, layout and checks
+# ============================================================================
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := final
+
+# ============================================================================
+# Design
+# ============================================================================
+
+TOP         := drtx_chip
+BUILD       := build/drtx
+FUNC_SDC    := constraints/drtx_func.sdc
+FLOW_CONFIG := flow/config.mk
+SIGNOFF     := signoff/drtx.toml
+
+# Sources in the order of design.json, the coefficient package first
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/drtx_coef_pkg.sv $(filter-out rtl/drtx_coef_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+
+SYNTH_DIR := $(BUILD)/synth
+PLACE_DIR := $(BUILD)/place
+FINAL_DIR := $(BUILD)/final
+VIEW_DIR  := $(BUILD)/views
+STAMPS    := $(BUILD)/stamps
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stamp is rewritten only when the content of its inputs or the settings
+# change, so a stage is not redone for a file that was only touched.
+# $(call content_stamp,INPUT_FILES,SETTINGS)
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC     := $(SYNTH_DIR)/$(TOP).sdc
+
+$(STAMPS)/synth.sha: FORCE
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(wildcard design.json),$(SLOW_LIBERTY))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	$(call synth_run,$(TOP),$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	cp $(FUNC_SDC) $(SYNTH_SDC)
+	cat $(SYNTH_DIR)/synth_summary.txt
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+FLOW_VARIANT := base
+ORFS_WORK    := $(CURDIR)/$(BUILD)/orfs
+ORFS_STEM    := ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
+ORFS_RESULTS := $(ORFS_WORK)/results/$(ORFS_STEM)
+ORFS_REPORTS := $(ORFS_WORK)/reports/$(ORFS_STEM)
+
+# The functional SDC leaves scan_en and test_mode free in layout, so that
+# the shift paths get hold repair.
+ORFS = DRTX_TEST_PINS_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+       DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+       NUM_CORES=4 OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
+       -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
+
+LAYOUT_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(sort $(wildcard flow/*)) tools/tools.mk
+
+$(STAMPS)/layout.sha: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(LAYOUT_INPUTS),$(FLOW_VARIANT))
+
+# New layout inputs start the flow again from its first stage
+$(ORFS_RESULTS)/1_2_yosys.v: $(STAMPS)/layout.sha
+	rm -rf $(addsuffix /$(ORFS_STEM),$(addprefix $(ORFS_WORK)/,results logs reports objects))
+	mkdir -p $(ORFS_RESULTS)
+	cp $(SYNTH_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	cp $(SYNTH_NETLIST) $@
+
+$(ORFS_RESULTS)/2_floorplan.odb: $(ORFS_RESULTS)/1_2_yosys.v
+	$(ORFS) floorplan
+
+$(ORFS_RESULTS)/3_3_place_gp.odb: $(ORFS_RESULTS)/2_floorplan.odb
+	$(ORFS) $@
+
+# Constraints, macros and supplies are checked on the stitched placement
+$(PLACE_DIR)/$(TOP).def: $(ORFS_RESULTS)/3_3_place_gp.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=3_3_check
+	@mkdir -p $(PLACE_DIR)
+	cp $(ORFS_RESULTS)/3_3_place_gp.v $(PLACE_DIR)/$(TOP).v
+	cp $(ORFS_REPORTS)/3_scan_chains.rpt $(PLACE_DIR)/scan_chains.rpt
+	cp $(ORFS_RESULTS)/3_3_place_gp.def $@
+	cat $(PLACE_DIR)/scan_chains.rpt
+
+$(ORFS_RESULTS)/4_cts.odb: $(PLACE_DIR)/$(TOP).def
+	$(ORFS) cts
+
+$(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb
+	$(ORFS) route
+
+# The kit's seal ring covers the outer edge of the die and joins the final GDS
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+SEAL_RING   := $(FINAL_DIR)/sealring.gds
+
+$(SEAL_RING): $(PLACE_DIR)/$(TOP).def
+	@mkdir -p $(FINAL_DIR)
+	read -r width height < <(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
+	  /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit }' $<); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
+	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
+	  -rd width=$$width -rd height=$$height -rd output=$(CURDIR)/$@
+
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/5_route.odb $(SEAL_RING)
+	$(ORFS) finish SEAL_GDS=$(CURDIR)/$(SEAL_RING)
+
+$(FINAL_DIR)/$(TOP).gds: $(ORFS_RESULTS)/6_final.gds
+	@mkdir -p $(FINAL_DIR)
+	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $< $@
+
+.PHONY: floorplan place cts route final
+floorplan: $(ORFS_RESULTS)/2_floorplan.odb
+place: $(PLACE_DIR)/$(TOP).def
+cts: $(ORFS_RESULTS)/4_cts.odb
+route: $(ORFS_RESULTS)/5_route.odb
+final: $(FINAL_DIR)/$(TOP).gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# Timing views are written one corner a session, from an SDC without the
+# driving cells, which name the slow library.
+VIEW_CORNERS := slow typ fast
+
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(VIEW_DIR)
+	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_views.odb
+	cp $(ORFS_RESULTS)/6_final.spef $(ORFS_RESULTS)/6_views.spef
+	grep -v '^set_driving_cell' $(ORFS_RESULTS)/6_final.sdc > $(ORFS_RESULTS)/6_views.sdc
+	for corner in $(VIEW_CORNERS); do \
+	  $(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner; \
+	  cp $(ORFS_RESULTS)/$(TOP)_$$corner.lib $(VIEW_DIR)/$(TOP)_$$corner.lib; \
+	done
+	cp $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).gds
+	cp $(ORFS_RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
+	cp $(ORFS_RESULTS)/6_final.spef $(VIEW_DIR)/$(TOP).spef
+	cp $(ORFS_RESULTS)/6_final.sdc $(VIEW_DIR)/$(TOP).sdc
+	cp $(ORFS_RESULTS)/$(TOP).lef $@
+
+.PHONY: views
+views: $(VIEW_DIR)/$(TOP).lef
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+SIM_DIR := $(BUILD)/sim
+
+# Kit cells in the RTL run on the kit's models, the SRAM on the bench's
+SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+             $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+             $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
+             tb/drtx_sram_model.sv
+
+bench = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["$(1)"])')
+BENCH_TOP       = $(call bench,top)
+BENCH_TIMESCALE = $(call bench,timescale)
+BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Each run of design.json must print BENCH PASS and no BENCH FAIL
+.PHONY: sim
+sim:
+	@mkdir -p $(SIM_DIR)
+	$(call sim_verilate,$(BENCH_TOP),$(SIM_DIR)/obj,$(BENCH_TIMESCALE)) \
+	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) 2>&1 | tee $(SIM_DIR)/build.log
+	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	while read -r plusargs; do \
+	  echo "== $$plusargs"; \
+	  $(SIM_DIR)/obj/$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD) | tee $(SIM_DIR)/run.log; \
+	  if ! grep -qx 'BENCH PASS' $(SIM_DIR)/run.log || grep -q 'BENCH FAIL' $(SIM_DIR)/run.log; then \
+	    exit 1; \
+	  fi; \
+	done
+
+# ============================================================================
+# Scan and four-state checks
+# ============================================================================
+
+.PHONY: scan-sim xcheck
+scan-sim: $(PLACE_DIR)/$(TOP).def
+	SIM="$(call sim_gates,drtx_scan_shift_tb)" scripts/scan_shift_sim.sh \
+	  $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.rpt $(BUILD)/scan_sim
+
+xcheck: $(SYNTH_NETLIST)
+	SIM="$(call sim_gates,drtx_x_check_tb)" scripts/x_check.sh $(BUILD)/xcheck $(SYNTH_NETLIST)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The checker refuses a linked path and inputs beside its job, so it runs in
+# the real folder with its inputs one level down.
+EQUIV_DIR := $(BUILD)/equiv
+
+.PHONY: equiv
+equiv: $(PLACE_DIR)/$(TOP).def
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	cp $(SYNTH_DIR)/$(TOP).ref.v $(EQUIV_DIR)/in/ref.v
+	cp $(SYNTH_DIR)/$(TOP).ref.v.boxes $(EQUIV_DIR)/in/ref.v.boxes
+	cp $(PLACE_DIR)/$(TOP).v $(EQUIV_DIR)/in/$(TOP).v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(call equiv_pad_library,$(EQUIV_DIR)/in/sg13g2_io_logic.lib)
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' -e 's|@TOP@|$(TOP)|g' $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && time $(call equiv_run,job.yaml) 2>&1 | tee equiv.log
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+.PHONY: early signoff
+early: $(PLACE_DIR)/$(TOP).def
+	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
+
+signoff: final views scan-sim xcheck
+	signoff run $(SIGNOFF)
+
+# ============================================================================
+# Models and CI
+# ============================================================================
+
+.PHONY: model ci-flow versions clean
+model:
+	@if [ -f model/Makefile ]; then $(MAKE) -C model; else echo "model/Makefile is missing"; exit 1; fi
+
+ci-flow: place equiv
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean:
+	rm -rf $(BUILD)
