@@ -63,8 +63,9 @@ the forwarded clock.
 ----------
 
 Each domain has its own reset pin. A reset is asserted asynchronously and
-released through a two-stage synchronizer, so the logic of a domain leaves
-reset at the second rising edge of its clock after the pin has gone high. Every
+released through a two-stage synchronizer. The synchronized reset is released
+by the second rising edge of the domain's clock after the pin has gone high,
+so the domain's registers first load at the third edge. Every
 clock must run during a reset. Each reset pin must be held low for at least
 four ring_clk periods (160 ns at 25 MHz), which is long enough for the other
 two domains to see it through their synchronizers. The same length applies
@@ -106,7 +107,7 @@ transfer completes within 24 ring_clk periods after the domain leaves reset.
 adc_data is sampled on the rising edge of adc_clk. Bits [11:0] hold the
 earlier sample and bits [23:12] the later one, both in two's complement.
 Word p is the value sampled at the p-th edge at which the ADC domain is out of
-reset, counting from p = 0 at the second rising edge of adc_clk after adc_rst_n
+reset, counting from p = 0 at the third rising edge of adc_clk after adc_rst_n
 has gone high. Samples x(2p) = adc_data[11:0] and x(2p+1) = adc_data[23:12] of
 word p. Words before p = 0 count as zero.
 
@@ -117,7 +118,7 @@ word p. Words before p = 0 count as zero.
 -------------------------
 
 The samples are multiplied by the sequence 1, -j, -1, j and filtered by a
-half-band filter of TAPS taps (TAPS = 63 in this chip), then decimated by two.
+half-band filter of TAPS taps (TAPS = 79 in this chip), then decimated by two.
 The chip computes the result directly at the output rate:
 
 .. code-block:: text

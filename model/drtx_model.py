@@ -15,7 +15,7 @@ import numpy as np
 # Constants
 # ==============================================================================
 
-TAPS             = 63
+TAPS             = 79
 SAMPLE_BITS      = 12
 BLOCK_SAMPLES    = 16
 GROUP_BLOCKS     = 16
@@ -308,10 +308,10 @@ def self_test():
     check("earlier samples", list(earlier), [-2048, 5])
     check("later samples", list(later), [2047, -7])
 
-    # I delay and sign: x(2) = 100 in word 1 gives I(16) = -400
+    # Hand cases at 63 taps: x(2) = 100 in word 1 gives I(16) = -400
     words = [0] * 64
     words[1] = adc_word(100, 0)
-    in_phase, quadrature = adc_to_iq(words)
+    in_phase, quadrature = adc_to_iq(words, taps=63)
     check("I impulse position", [int(m) for m in np.nonzero(in_phase)[0]], [16])
     check("I impulse value", int(in_phase[16]), -400)
     check("Q silent on I impulse", int(np.abs(quadrature).max()), 0)
@@ -319,12 +319,12 @@ def self_test():
     # Largest negative sample on an odd word needs the 13th bit
     words = [0] * 64
     words[1] = adc_word(-2048, 0)
-    in_phase, _ = adc_to_iq(words)
+    in_phase, _ = adc_to_iq(words, taps=63)
     check("I of negated -2048", int(in_phase[16]), 8192)
 
     # Q at DC: q(p) = 1000 for every p, coefficient sum 32752
     words = [adc_word(0, -1000 if p % 2 == 0 else 1000) for p in range(64)]
-    _, quadrature = adc_to_iq(words)
+    _, quadrature = adc_to_iq(words, taps=63)
     check("Q DC gain", int(quadrature[40]), 3998)
     check("Q first output", int(quadrature[0]), -3)
 

@@ -83,7 +83,9 @@ module drtx_core (
     .capture_valid (capture_valid)
   );
 
-  drtx_decimator u_decimator (
+  drtx_decimator #(
+    .TAPS          (FILTER_TAPS)
+  ) u_decimator (
     .clk           (adc_clk),
     .rst_n         (adc_rst_sync_n),
     .capture_word  (capture_word),

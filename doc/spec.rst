@@ -1,0 +1,207 @@
+.. ============================================================================
+.. spec.rst  Trieste-DRTX design specification
+.. ============================================================================
+
+=================================
+Trieste-DRTX Design Specification
+=================================
+
+1 Design
+========
+
+Trieste-DRTX is the digital return transmitter of a fiber node, built as one
+chip in IHP SG13G2. It sits beside the node's 12-bit, 200 Msps return ADC,
+which digitizes the 5 to 85 MHz upstream band and delivers two samples per
+100 MHz clock. The chip mixes the band down by a quarter of the sample rate,
+decimates it by two to one complex sample per clock, compresses the samples to
+block floating point and sends them to the optical serializer on two lanes of
+10-bit words at 1.0 Gb/s each. Each lane buffers 150 µs of payload in four
+SRAMs, so a protection switch in the optical module loses no samples. A
+daisy-chained register ring carries configuration and status, and a BIST
+controller tests every SRAM port at speed.
+
+The chip is implemented flat as the level ``drtx`` with the top module
+``drtx_chip``, which holds the pad ring and the core ``drtx_core``. The ports,
+formats and registers are specified in the Trieste-DRTX Interface
+Specification, and the unit boundaries in the Trieste-DRTX Unit Split. This
+document derives the sizes, budgets, floorplan and clocking from them.
+
+2 Data flow
+===========
+
+The data path runs west to east. Table 1 lists the units in order.
+
+.. table:: Table 1. Units along the data path
+
+   ================ ================ ============================================================
+   Unit             Clock            Function
+   ================ ================ ============================================================
+   ADC capture      adc_clk          Registers the 24-bit ADC bus at the pads
+   Decimator        adc_clk          fs/4 mixer and 79-tap half-band filter, one complex sample
+                                     per cycle
+   Compressor       adc_clk          Shared 4-bit exponent per 16 samples, 8-bit mantissas
+   Packer           adc_clk          Even blocks to lane 0, odd blocks to lane 1, tag words
+   Lane buffer x2   adc_clk, line    Four 1024 x 32 two-port SRAMs, Gray-coded pointer crossing
+   Frame builder x2 line_clk         Frames with header and CRC-32, IDLE fill, hold and resend
+   Register ring    ring_clk         32-bit shift segment, register file, transfers
+   BIST             adc_clk, line    March C- engine per port, sequencer in the ring domain
+   ================ ================ ============================================================
+
+The decimator works at the output rate. The mixer multiplies the even samples
+by +1 and -1 alternately, which gives I, and the odd samples by -1 and +1,
+which gives Q. A half-band filter has zero taps at every even offset from its
+centre, so at the chosen output phase I passes through the centre tap alone
+(a delay and a factor of one half) and Q through the odd taps. With 79 taps
+the Q filter has 40 taps and is symmetric, so 20 pre-adders feed 20 constant
+multipliers and an adder tree. The filter length is the parameter that sizes
+the chip. It may take the values 4k-1 from 47 to 79 without changing the
+throughput, and is set in section 3.6.
+
+3 Rates and sizes
+=================
+
+3.1 Payload rate
+----------------
+
+One complex sample per 10 ns cycle gives a block of 16 samples every 16
+cycles. A block is 4 + 16 x 2 x 8 = 260 bits. The lanes take blocks in turn,
+so each lane receives 260 bits every 32 cycles, which is 812.5 Mb/s at
+100 MHz, and 1625 Mb/s for the chip. A group is eight blocks of one lane,
+2080 bits or 65 payload words, plus one tag word, and arrives every 256 cycles
+(2.56 µs).
+
+3.2 Line budget
+---------------
+
+A frame carries one group in 217 words (1 SYNC, 4 header, 208 payload and
+4 check words). The frame builder waits four cycles after the last word before
+it commits the frame, to see a hold that rose at the pin during the frame's
+last words, so a frame occupies 221 line cycles. A group arrives every 256
+cycles, so 35 of 256 line words (13.7%) are IDLE at nominal clocks. The lane
+keeps up as long as the line clock is no more than 13.6% slower than the ADC
+clock, far beyond any crystal tolerance.
+
+3.3 Buffer capacity
+-------------------
+
+Each lane buffer is four 1024 x 32 SRAMs, 4096 words. Only whole groups are
+stored, so it holds 62 groups (4092 words), which is 158.7 µs of payload. A
+hold of 150 µs spans 58.6 group periods.
+
+3.4 Set point bound
+-------------------
+
+The set point is the fill at which a frame starts. It must be at least one
+group (66 words) and small enough that a 150 µs hold loses nothing.
+
+The worst case begins with a hold that rises just before a frame would be
+committed. The committed fill then holds the frame's group, the words written
+since the frame started (221 cycles x 66/256 = 57 words) and the set point's
+excess over one group. With set point S the buffer contains the frame's group
+g, group g+1, and S - 75 words of group g+2 when S exceeds 75. Group g+2
+started (S - 75) x 256/66 cycles before the hold.
+
+The hold lasts at most 150 µs. After it ends, the frame of group g is resent
+and committed no later than 6 + 221 = 227 cycles (2.27 µs) after release, and
+only then does the write side see room again. Groups therefore start during a
+window of 152.27 µs without any commit. The first of them starts
+2.56 µs - (S - 75) x 2.56 µs / 66 after the hold begins. The buffer holds 62
+groups and 3 are present, so at most 59 may start in the window:
+
+.. code-block:: text
+
+   first start  = 2.56 - (S - 75) x 0.0388 µs
+   starts       = floor((152.27 - first start) / 2.56) + 1  <=  59
+   => first start > 1.23 µs  =>  S - 75 < 34.4  =>  S <= 109 words
+
+A set point of up to 109 words therefore meets the 150 µs requirement at
+whole-group granularity, before any allowance for the synchronizer latency of
+the committed-group count (four ADC cycles) and for clock offsets. The
+register is clamped to 66..88 words, which keeps 21 words (0.8 µs) of margin
+on top of this bound.
+
+After a hold the buffer drains by 256/221 - 1 = 0.158 groups per group period.
+From 62 groups back to the set point takes up to 60 / 0.158 x 2.56 µs =
+0.97 ms. The interface specification therefore guarantees the 150 µs only for
+a hold that begins at least 1.0 ms after the previous one ended.
+
+3.5 Release latency
+-------------------
+
+The hold passes through a two-stage synchronizer and the frame builder takes
+one more cycle to decide, so the first SYNC after a release leaves at most six
+line cycles after the first edge at which the pin is low, unless the 221-word
+spacing from the previous SYNC is still running.
+
+4 Clocks and resets
+===================
+
+The chip has three asynchronous clock inputs and two forwarded clock outputs.
+Table 2 gives their periods in each timing mode.
+
+.. table:: Table 2. Clocks
+
+   ====================== ====================== ================= ==============
+   Clock                  Source                 func, bist (ns)   shift (ns)
+   ====================== ====================== ================= ==============
+   adc_clk                ADC, forwarded         10                50
+   line_clk               serializer reference   10                50
+   ring_clk               board                  40                50
+   lane0_clk, lane1_clk   line_clk via pads      10                50
+   ====================== ====================== ================= ==============
+
+Each domain has its own active-low reset pin, asserted asynchronously and
+released through a two-stage synchronizer in that domain. Test mode bypasses
+the synchronizers. The minimum reset length of four ring_clk periods (160 ns)
+follows from the slowest observer. A data-path reset must be seen by the ring
+domain, whose two-stage synchronizer at 40 ns needs a pulse of more than two
+periods to be caught for certain, and by the other data-path domain, which at
+10 ns sees it within three cycles.
+
+Only these signals cross between domains, each through the synchronizer
+wrapper:
+
+- the lane buffers' write pointers (Gray code, 13 bits) into the line domain,
+- the counts of committed groups (Gray code, 7 bits) into the ADC domain,
+- each side's flush state into the other side,
+- the lane hold inputs into the line domain,
+- the toggles of the configuration and status handshakes and the reset states
+  of the data-path domains into the ring domain,
+- the BIST flush, start and done handshakes.
+
+The data held during a handshake is captured only after its toggle has been
+synchronized, so it needs no synchronizer of its own.
+
+5 Modes and test
+================
+
+Three timing modes are signed off. Table 3 gives their settings.
+
+.. table:: Table 3. Timing modes
+
+   ====== ========= ======= ============== =================================================
+   Mode   test_mode scan_en Clocks (ns)    Notes
+   ====== ========= ======= ============== =================================================
+   func   0         0       10, 10, 40     BIST engines held stopped by case analysis
+   shift  1         1       50, 50, 50     Eight scan chains, one clock domain each
+   bist   0         0       10, 10, 40     BIST engines running, functional SRAM ports idle
+   ====== ========= ======= ============== =================================================
+
+Every flip-flop is a scan flip-flop after the floorplan. The chains are
+stitched by location after global placement: chains 0 to 5 over the adc_clk
+flip-flops, chain 6 over line_clk and chain 7 over ring_clk. Scan-in and
+scan-out share pins with functional ports, as the interface specification
+gives, and test_mode selects the scan-outs at the output muxes. No chain ends
+on the first stage of a synchronizer. Clock gates take scan_en on their test
+enable, so every flip-flop behind a gate shifts.
+
+6 Verification
+==============
+
+A bit-accurate reference model of the data path, in Python, gives the golden
+vectors for one testbench run, and the testbench carries its own model written
+from the interface specification. The testbench drives the chip's pins only
+and checks every payload bit, the frame format, the CRC, the hold and resend
+rules, the resets, the ring and BIST. The protocol between the write and read
+sides of a lane buffer, with its commit and resend rules, is model-checked in
+Murphi. Fixed latencies that the pins cannot show are assertions in the RTL.
