@@ -21,6 +21,9 @@ module drtx_core (
   input  logic        scan_en
 );
 
+  // Longest legal filter, nearest the planned cell count
+  localparam int FILTER_TAPS = 79;
+
   // ==========================================================================
   // Reset synchronizers
   // ==========================================================================
