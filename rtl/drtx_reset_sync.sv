@@ -22,7 +22,14 @@ module drtx_reset_sync (
     end
   end
 
-  // Scan needs the reset under direct pin control
-  assign rst_n = test_mode ? rst_pin_n : stage2;
+  // Scan needs the reset under direct pin control. The bypass is a mux cell,
+  // because synthesis otherwise merges the pin into the synchronized reset
+  // and the raw pin then reaches every register of the domain.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage2),
+    .A1 (rst_pin_n),
+    .S  (test_mode),
+    .X  (rst_n)
+  );
 
 endmodule
