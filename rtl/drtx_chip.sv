@@ -123,24 +123,24 @@ module drtx_chip (
   // ==========================================================================
 
   // Supply pads have no signal pins, so keep them through synthesis
-  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_n0  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_n1  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_s0  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_s1  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_e0  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_vss_n0  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_vss_n1  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_vss_s0  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_vss_s1  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadVss   u_pad_vss_e0  (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_w (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_e (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_n (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_s (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_w (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_n (.iovdd (), .iovss (), .vdd (), .vss ());
-  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s (.iovdd (), .iovss (), .vdd (), .vss ());
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_n0  ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_n1  ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_s0  ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_s1  ();
+  (* keep *) sg13g2_IOPadVdd   u_pad_vdd_e0  ();
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_n0  ();
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_n1  ();
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_s0  ();
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_s1  ();
+  (* keep *) sg13g2_IOPadVss   u_pad_vss_e0  ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_w ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_e ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_n ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_s ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_w ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_e ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_n ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s ();
 
   // ==========================================================================
   // Core

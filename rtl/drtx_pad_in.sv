@@ -7,12 +7,8 @@ module drtx_pad_in (
   output logic p2c
 );
 
-  // Supply pins are joined by the layout's global connection
+  // Supply pins are left to the layout's global connection
   sg13g2_IOPadIn u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .p2c   (p2c)
   );

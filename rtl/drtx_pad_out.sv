@@ -7,12 +7,8 @@ module drtx_pad_out (
   output wire  pad
 );
 
-  // Supply pins are joined by the layout's global connection
+  // Supply pins are left to the layout's global connection
   sg13g2_IOPadOut30mA u_cell (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .c2p   (c2p)
   );
