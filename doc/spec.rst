@@ -133,13 +133,36 @@ one more cycle to decide, so the first SYNC after a release leaves at most six
 line cycles after the first edge at which the pin is low, unless the 221-word
 spacing from the previous SYNC is still running.
 
+3.6 Filter length and cell count
+--------------------------------
+
+The filter length was set after the first synthesis, as the plan asks, to the
+legal value whose cell count comes nearest the planned 31,000 instances.
+Table 2 gives the counts.
+
+.. table:: Table 2. Cell counts by filter length
+
+   ====== ============================== ===================== =======================
+   TAPS   Data path (trial synthesis)    Whole chip            Source
+   ====== ============================== ===================== =======================
+   47     7,331                          --                    data path trial
+   63     8,913                          17,135                first chip synthesis
+   79     10,020                         18,344                chip synthesis
+   ====== ============================== ===================== =======================
+
+No legal length comes near 31,000 cells: the longest, 79 taps, gives 18,344
+standard cells (17,767 without buffers), so the chip uses 79 taps and stays
+about 41% below the planned count. Nothing was added to reach the plan's
+figure. The planned count also set the floorplan's first estimate, so the
+die is sized from the synthesized area instead (section 7).
+
 4 Clocks and resets
 ===================
 
 The chip has three asynchronous clock inputs and two forwarded clock outputs.
-Table 2 gives their periods in each timing mode.
+Table 3 gives their periods in each timing mode.
 
-.. table:: Table 2. Clocks
+.. table:: Table 3. Clocks
 
    ====================== ====================== ================= ==============
    Clock                  Source                 func, bist (ns)   shift (ns)
@@ -175,9 +198,9 @@ synchronized, so it needs no synchronizer of its own.
 5 Modes and test
 ================
 
-Three timing modes are signed off. Table 3 gives their settings.
+Three timing modes are signed off. Table 4 gives their settings.
 
-.. table:: Table 3. Timing modes
+.. table:: Table 4. Timing modes
 
    ====== ========= ======= ============== =================================================
    Mode   test_mode scan_en Clocks (ns)    Notes
@@ -195,8 +218,119 @@ gives, and test_mode selects the scan-outs at the output muxes. No chain ends
 on the first stage of a synchronizer. Clock gates take scan_en on their test
 enable, so every flip-flop behind a gate shifts.
 
-6 Verification
-==============
+6 Ports and pads
+================
+
+The pad ring holds 77 pads: 59 signal pads, five VDD and five VSS core pads,
+and four IOVDD and four IOVSS pads. Table 5 gives them by edge. Inputs use
+sg13g2_IOPadIn, and every output uses sg13g2_IOPadOut30mA, because the board
+load of 5 pF exceeds the Liberty capacitance limit of the 16 mA pad (2.1 pF at
+the slow corner) and of the 30 mA pad (2.6 pF). The 30 mA pad's tables reach
+beyond 5 pF, so its outside pin is held to its tables' range instead of its
+limit.
+
+.. table:: Table 5. Pads by edge
+
+   ====== ===== ===================================================================================
+   Edge   Pads  Content
+   ====== ===== ===================================================================================
+   West   27    adc_clk, adc_data[23:0], IOVDD, IOVSS
+   East   29    line_clk, lane0_clk, lane0_data[9:0], lane0_hold, lane1_clk, lane1_data[9:0],
+                lane1_hold, VDD, VSS, IOVDD, IOVSS
+   North  15    ring_clk, ring_sel, ring_sdi, ring_sdo, adc_rst_n, line_rst_n, ring_rst_n,
+                test_mode, scan_en, 2 VDD, 2 VSS, IOVDD, IOVSS
+   South  6     2 VDD, 2 VSS, IOVDD, IOVSS
+   ====== ===== ===================================================================================
+
+A pad is 80 x 180 µm and sits behind a 70 µm bond pad and a 70 µm seal-ring
+offset. The corner cells are 180 µm square, so an edge of length L offers
+(L - 2 x 320 µm) / 80 µm pad slots. The east edge of 3175 µm offers 31 slots
+for its 29 pads, and the west edge the same for 27.
+
+7 Floorplan
+===========
+
+The die is sized from the synthesized area. Starting utilization is the
+standard-cell area plus the SRAM area over the core area less the keep-out:
+
+.. code-block:: text
+
+   core area  = (369,122 + 2,113,338) / 0.52 + 160,000 = 4,934,000 µm²
+   core       = 2028.0 x 2434.3 µm   (aspect 1.2, rounded to rows and sites)
+   die        = core + 2 x 370 µm    = 2769 x 3175 µm, aspect 1.15
+   start      = 2,482,460 / (4,936,801 - 160,000) = 51.97%
+
+The 370 µm margin is the 320 µm pad ring depth plus 50 µm for the core power
+ring. The sign-off utilization counts the keep-out as core and so reads about
+1.7 points lower.
+
+The floorplan follows the data flow:
+
+- The keep-out of 400 x 400 µm fills the north-west core corner. It holds
+  placement blockages and routing obstructions on every layer, and the power
+  grid leaves it out.
+- The decimator lies along the west edge below the keep-out, next to the ADC
+  pads, with the compressor and packer east of it.
+- The eight SRAMs form two quads east of the packer, lane 0 to the north and
+  lane 1 to the south. In each quad two macros sit side by side in R0 with
+  their pins facing down and two below them are mirrored (MX) with their pins
+  facing up, so all pins face one channel of 129 µm. The channel holds the
+  write registers, the read capture registers and the BIST compare logic.
+- The frame builders and the lane output registers lie in a strip along the
+  east edge, and the output registers are fixed next to their pads.
+- The ring, the register file, the reset synchronizers and the BIST control
+  lie along the north edge east of the keep-out.
+
+8 Power
+=======
+
+The core ring is on TopMetal1 and TopMetal2 outside the core. TopMetal1 straps
+run north-south and TopMetal2 straps east-west over the core except the
+keep-out, Metal5 straps cross the SRAMs' Metal4 supply pins, and Metal1 rails
+follow the rows. The north and south supply pads sit at the west ends of their
+edges, as near the keep-out as the ring allows, because the west edge has no
+core supply pad and the decimator is the largest load.
+
+Static drop is linear in current, so the requirement of 2% (24 mV) at 1.25
+times the power-virus power is 1.6% (19.2 mV) at the virus's own power, which
+is what sign-off measures. The virus cannot make the SRAMs access every cycle,
+so 2.0 mW per macro is added to its power for the drop, as the limits state.
+TopMetal2 lines wider than 5 µm keep 5 µm apart where they run side by side
+for over 50 µm. The straps are 6 µm wide on TopMetal1 and 5 µm on TopMetal2,
+every 37.8 µm: an early estimate at 0.3 activity and about 167 mW gave 0.84%
+of drop on VDD with this pitch and 1.21% with twice the pitch, so the denser
+grid leaves room for the virus.
+
+9 Timing budgets
+================
+
+Table 6 gives the paths that set the floorplan and the pipelining, at the slow
+corner with 5% derates and 0.3 ns of setup uncertainty.
+
+.. table:: Table 6. Timing budgets
+
+   ====================================== ==========================================================
+   Path                                   Budget
+   ====================================== ==========================================================
+   SRAM read, B_CLK to capture register   About 7.5 ns of clock to output leaves about 1.5 ns. The
+                                          capture register sits at the macro's pins, on the same
+                                          clock branch as B_CLK, with nothing else in the path.
+   ADC input capture                      Timed against adc_clk at its pin, so the tree's insertion
+                                          counts. Setup has over 5 ns of margin, and hold at the fast
+                                          corner needs delay on each input of about the insertion.
+   Idle decision                          Gray-to-binary, one 13-bit subtraction and a sign check in
+                                          one line cycle.
+   Decimator                              At most about 12 gate levels per stage; over 5 ns of slack
+                                          in trial synthesis.
+   Lane outputs                           Output registers at the pads. The data must change after
+                                          the forwarded clock at its pin, so hold repair adds delay on
+                                          the data, paid for from over 4 ns of setup margin.
+   Ring output                            ring_sdo from a register, 12 ns clock to output against a
+                                          40 ns period.
+   ====================================== ==========================================================
+
+10 Verification
+===============
 
 A bit-accurate reference model of the data path, in Python, gives the golden
 vectors for one testbench run, and the testbench carries its own model written
