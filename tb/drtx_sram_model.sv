@@ -1,0 +1,147 @@
+// ============================================================================
+// drtx_sram_model.sv  Two-port 1024x32 SRAM macro model
+// ============================================================================
+
+module RM_IHPSG13_2P_1024x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [9:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [9:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [9:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT,
+  input  logic [31:0] B_BM,
+  input  logic        B_BIST_CLK,
+  input  logic        B_BIST_EN,
+  input  logic        B_BIST_MEN,
+  input  logic        B_BIST_WEN,
+  input  logic        B_BIST_REN,
+  input  logic [9:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN,
+  input  logic [31:0] B_BIST_BM
+);
+
+  localparam int WORDS     = 1024;
+  localparam int FAULT_BIT = 13;
+
+  logic [31:0] memory [WORDS];
+  logic [31:0] read_a;
+  logic [31:0] read_b;
+  logic [31:0] stuck_mask_a;
+  logic [31:0] stuck_mask_b;
+  logic [31:0] stuck_value_a;
+  logic [31:0] stuck_value_b;
+
+  // ==========================================================================
+  // Start state and faults
+  // ==========================================================================
+
+  // Port A's read bit sticks at 1 and port B's at 0, so that each march
+  // element with the opposite background sees it.
+  initial begin
+    string fault;
+    for (int index = 0; index < WORDS; index++)
+      memory[index] = $urandom;
+    read_a        = $urandom;
+    read_b        = $urandom;
+    stuck_mask_a  = '0;
+    stuck_mask_b  = '0;
+    stuck_value_a = '0;
+    stuck_value_b = '0;
+    fault         = "";
+    if ($value$plusargs("sram_fault=%s", fault)) begin
+      if (fault == "A") begin
+        stuck_mask_a  = 32'd1 << FAULT_BIT;
+        stuck_value_a = 32'd1 << FAULT_BIT;
+      end
+      if (fault == "B")
+        stuck_mask_b = 32'd1 << FAULT_BIT;
+    end
+  end
+
+  // ==========================================================================
+  // Port muxes
+  // ==========================================================================
+
+  logic        clk_a;
+  logic        men_a;
+  logic        wen_a;
+  logic        ren_a;
+  logic [9:0]  addr_a;
+  logic [31:0] din_a;
+  logic [31:0] mask_a;
+  logic        clk_b;
+  logic        men_b;
+  logic        wen_b;
+  logic        ren_b;
+  logic [9:0]  addr_b;
+  logic [31:0] din_b;
+  logic [31:0] mask_b;
+
+  assign clk_a  = A_BIST_EN ? A_BIST_CLK  : A_CLK;
+  assign men_a  = A_BIST_EN ? A_BIST_MEN  : A_MEN;
+  assign wen_a  = A_BIST_EN ? A_BIST_WEN  : A_WEN;
+  assign ren_a  = A_BIST_EN ? A_BIST_REN  : A_REN;
+  assign addr_a = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  assign din_a  = A_BIST_EN ? A_BIST_DIN  : A_DIN;
+  assign mask_a = A_BIST_EN ? A_BIST_BM   : A_BM;
+
+  assign clk_b  = B_BIST_EN ? B_BIST_CLK  : B_CLK;
+  assign men_b  = B_BIST_EN ? B_BIST_MEN  : B_MEN;
+  assign wen_b  = B_BIST_EN ? B_BIST_WEN  : B_WEN;
+  assign ren_b  = B_BIST_EN ? B_BIST_REN  : B_REN;
+  assign addr_b = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+  assign din_b  = B_BIST_EN ? B_BIST_DIN  : B_DIN;
+  assign mask_b = B_BIST_EN ? B_BIST_BM   : B_BM;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  // Read, write and write-through
+  always @(posedge clk_a) begin
+    logic [31:0] merged;
+    merged = (memory[addr_a] & ~mask_a) | (din_a & mask_a);
+    if (men_a && wen_a) begin
+      memory[addr_a] <= merged;
+      if (ren_a)
+        read_a <= merged;
+    end else if (men_a && ren_a) begin
+      read_a <= memory[addr_a];
+    end
+  end
+
+  always @(posedge clk_b) begin
+    logic [31:0] merged;
+    merged = (memory[addr_b] & ~mask_b) | (din_b & mask_b);
+    if (men_b && wen_b) begin
+      memory[addr_b] <= merged;
+      if (ren_b)
+        read_b <= merged;
+    end else if (men_b && ren_b) begin
+      read_b <= memory[addr_b];
+    end
+  end
+
+  assign A_DOUT = (read_a & ~stuck_mask_a) | stuck_value_a;
+  assign B_DOUT = (read_b & ~stuck_mask_b) | stuck_value_b;
+
+endmodule
