@@ -80,9 +80,9 @@ Table 2 gives what a reset of one domain alone does.
    ============ ==================================================================================================
    adc_rst_n    Capture, decimator, compressor and packer clear. The group sequence number and the discard
                 counters return to 0. Both lane buffers are emptied on both sides, and a frame in progress is cut
-                off and followed by IDLE words. The ring sends every configuration register to the ADC domain
-                again once it leaves reset. Group 0 is the first group after the reset and carries the
-                discontinuity flag.
+                off within eight line_clk cycles and followed by IDLE words. The ring sends every configuration
+                register to the ADC domain again once it leaves reset. Sequence numbers restart at 0 with the
+                first group after the reset, and the first group stored carries the discontinuity flag.
    line_rst_n   Frame builders, read pointers and frame counters clear, and both lanes send IDLE words. Both lane
                 buffers are emptied on both sides. The packer writes nothing until the first group boundary after
                 both sides are out of reset, and that group carries the discontinuity flag. The group sequence
@@ -345,14 +345,16 @@ unmapped addresses are ignored, and unmapped addresses read 0.
    ======= ============ ==== ======== ===============================================================================
    0x00    ID           RO   0xD7C1   Chip identity
    0x01    LANE_EN      RW   0x0000   [0] lane 0 enable, [1] lane 1 enable
-   0x02    SETPOINT0    RW   0x0042   [6:0] lane 0 set point in words. A write stores the value clamped to 66..88.
+   0x02    SETPOINT0    RW   0x0042   [6:0] lane 0 set point in words. A write stores the 16-bit value clamped to
+                                      66..88.
    0x03    SETPOINT1    RW   0x0042   [6:0] lane 1 set point, clamped alike
    0x04    BIST_CTRL    WO   --       Writing 1 to bit 0 requests a BIST run. Reads 0.
    0x05    BIST_STATUS  RO   0x0000   [0] busy, [1] done, [2] pass, [3] refused, [4] fail engine A lane 0,
                                       [5] fail A lane 1, [6] fail B lane 0, [7] fail B lane 1
    0x06    FLAGS        RC   0x0040   [0] lane 0 overflow, [1] lane 0 hold, [2] lane 0 buffer reset,
                                       [3] lane 1 overflow, [4] lane 1 hold, [5] lane 1 buffer reset,
-                                      [6] ring reset. A read returns the flags and clears them.
+                                      [6] ring reset. A read returns the flags and clears them. Writes are
+                                      ignored.
    0x07    STATUS       RO   --       [0] ADC domain configured, [1] line domain configured,
                                       [2] ADC domain in reset, [3] line domain in reset
    0x10    FRAMES0_LO   RO   0x0000   Frames committed on lane 0, bits [15:0]. A read latches bits [31:16].
