@@ -368,8 +368,9 @@ unmapped addresses are ignored, and unmapped addresses read 0.
    ======= ============ ==== ======== ===============================================================================
 
 A flag is set by an event in the data path: a discarded group (overflow), a
-hold seen high (hold), or the lane buffer emptied by a reset of either side or
-by BIST (buffer reset). The ring reset flag is set by ring_rst_n. FRAMES counts
+rise of the synchronized hold (hold), or the lane buffer emptied by a reset of
+either side or by BIST (buffer reset). A hold that stays high after a FLAGS
+read does not set the hold flag again. The ring reset flag is set by ring_rst_n. FRAMES counts
 committed frames since the line domain's reset, and DISCARDS counts discarded
 groups since the ADC domain's reset. Both are 32 bits and wrap.
 
@@ -401,8 +402,10 @@ lane 1's. Engine B then does the same through port B on line_clk. The engines
 never run together. Each step of the march writes or reads all four SRAMs of
 the lane at once, with data of all zeros or all ones, and compares every read
 bit. At the end the buffers restart empty, busy clears, done sets, pass is set
-when no step failed, and bits [7:4] show which engine and lane failed. A run
-takes at most 45,000 cycles of each data clock plus 100 ring_clk periods.
+when no step failed, and bits [7:4] show which engine and lane failed. Each
+march is ten operations on each of the 1024 addresses, so a run keeps busy
+set for at least 20,480 adc_clk cycles plus 20,480 line_clk cycles, and for at
+most 45,000 cycles of each data clock plus 100 ring_clk periods.
 
 Lanes enabled during a run start storing at the first group boundary after the
 run ends, with the discontinuity flag.
