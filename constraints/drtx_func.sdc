@@ -26,20 +26,23 @@ set_timing_derate -late  1.05
 # Operating mode
 # ------------------------------------------------------------------------------
 
-# The layout flow sets DRTX_TEST_PINS_FREE to leave both test pins free, so
-# that the scan paths get hold repair as well.
+# The layout flow sets DRTX_TEST_PINS_FREE. It then leaves scan_en and the
+# BIST engines free and times the scan-in pins from 0 ns, so that one SDC
+# gets the hold repair of the shift and bist modes as well.
 set test_pins_free [expr {[info exists ::env(DRTX_TEST_PINS_FREE)] && $::env(DRTX_TEST_PINS_FREE)}]
 
+# Test pins are held low on the board in operation
+set_case_analysis 0 [get_ports test_mode]
 if {!$test_pins_free} {
-    # Test pins are held low on the board in operation
-    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 
 # The BIST engines are stopped while the lanes carry traffic, and their own
 # paths into the SRAMs are timed in the bist mode instead.
-set_case_analysis 0 [get_pins {u_core.u_bist_engine_a.running*/Q}]
-set_case_analysis 0 [get_pins {u_core.u_bist_engine_b.running*/Q}]
+if {!$test_pins_free} {
+    set_case_analysis 0 [get_pins {u_core.u_bist_engine_a.running*/Q}]
+    set_case_analysis 0 [get_pins {u_core.u_bist_engine_b.running*/Q}]
+}
 
 # ------------------------------------------------------------------------------
 # Board
@@ -78,6 +81,11 @@ set ring_inputs [get_ports {ring_sel ring_sdi}]
 set_input_delay -clock ring_clk -max 16.0 $ring_inputs
 set_input_delay -clock ring_clk -min  2.0 $ring_inputs
 
+# ring_sdi is also the scan-in of chain 7, timed from 0 ns in shift
+if {$test_pins_free} {
+    set_input_delay -clock ring_clk -min 0.0 [get_ports ring_sdi]
+}
+
 set_output_delay -clock ring_clk -max 28.0 [get_ports ring_sdo]
 set_output_delay -clock ring_clk -min -2.0 [get_ports ring_sdo]
 
@@ -94,17 +102,23 @@ set_input_delay 0.0 -clock ring_clk [get_ports ring_rst_n]
 
 set async_names {adc_rst_n line_rst_n ring_rst_n lane0_hold lane1_hold}
 if {$test_pins_free} {
-    # Scan enable and test mode reach every domain, and only need a reference
-    set_input_delay 0.0 -clock ring_clk [get_ports {test_mode scan_en}]
-    lappend async_names test_mode scan_en
+    # Scan enable reaches every domain, and only needs a reference
+    set_input_delay 0.0 -clock ring_clk [get_ports scan_en]
+    lappend async_names scan_en
 }
 set async_inputs [get_ports $async_names]
 
 # Each of these meets a two-flop synchronizer first, or is static while
 # its clocks run, so the path is bounded to one data clock period.
 set_max_delay 10.0 -ignore_clock_latency -from $async_inputs
-# Hold against a clock that the input does not follow has no meaning
-set_false_path -hold -from $async_inputs
+# Hold against a clock that the input does not follow has no meaning. In the
+# layout flow lane0_hold keeps its hold check, because it is the scan-in of
+# chain 6 in shift.
+if {$test_pins_free} {
+    set_false_path -hold -from [get_ports [lsearch -all -inline -not $async_names lane0_hold]]
+} else {
+    set_false_path -hold -from $async_inputs
+}
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings
