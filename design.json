@@ -86,8 +86,8 @@
       "+test=hold_short",
       "+test=registers",
       "+test=bist",
-      "+test=bist +sram_fault=A",
-      "+test=bist +sram_fault=B",
+      "+test=bist +sram_fault=A +sram_lane=1",
+      "+test=bist +sram_fault=B_descending +sram_lane=0",
       "+test=golden"
     ]
   },

@@ -27,6 +27,7 @@ module drtx_lane_monitor #(
   localparam int EPOCH_LAG  = 8;
   localparam int HOLD_CUT   = 4;
   localparam int HOLD_START = 6;
+  localparam int RESET_CUT  = 8;
 
   typedef enum int {
     LINK_FRESH,
@@ -414,6 +415,13 @@ module drtx_lane_monitor #(
                        hold_edge - frame_start));
       if (line_edge >= 0 && line_edge <= frame_start + 212)
         fail($sformatf("lane %0d frame %0d ran through a line reset", LANE, seq));
+      if (reset_any >= 0 && reset_any + RESET_CUT < frame_start + FRAME_WORDS - 2)
+        fail($sformatf("lane %0d frame %0d ran on %0d edges after a reset at word %0d", LANE,
+                       seq, frame_start + FRAME_WORDS - 1 - reset_any, reset_any - frame_start));
+      if (frame_epoch == model_epoch && group_end_ps(seq, LANE) >= 0 &&
+          longint'(last_sync_time * 1000.0) <= group_end_ps(seq, LANE))
+        fail($sformatf("lane %0d frame %0d starts before the last ADC word of its group", LANE,
+                       seq));
       if (!group_ready(frame_epoch, seq)) begin
         fail($sformatf("lane %0d frame %0d has no group in the model", LANE, seq));
       end else if (header_ok) begin

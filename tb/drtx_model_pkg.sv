@@ -24,6 +24,9 @@ package drtx_model_pkg;
   localparam int SYNC_SPACING  = 221;
   localparam int SLOTS         = 256;
 
+  // Last ADC word of each lane's share of a group
+  localparam int LAST_SAMPLE [2] = '{239, 255};
+
   localparam logic [9:0]  SYNC_WORD    = 10'b0101111100;
   localparam logic [9:0]  IDLE_WORD    = 10'b1010000011;
   localparam logic [6:0]  HEADER_MARK  = 7'b1010000;
@@ -167,6 +170,8 @@ package drtx_model_pkg;
   int unsigned model_epoch = 0;
   int          model_words = 0;
   longint      group_first [$];
+  longint      group_last0 [$];
+  longint      group_last1 [$];
   int          q_history [Q_TERMS];
   int          i_history [I_DELAY + 1];
   int          block_i   [BLOCK_SAMPLES];
@@ -187,6 +192,8 @@ package drtx_model_pkg;
     model_epoch++;
     model_words = 0;
     group_first.delete();
+    group_last0.delete();
+    group_last1.delete();
     foreach (q_history[index])
       q_history[index] = 0;
     foreach (i_history[index])
@@ -286,6 +293,10 @@ package drtx_model_pkg;
 
     if (model_words % GROUP_WORDS == 0)
       group_first.push_back(sampled_ps);
+    if (model_words % GROUP_WORDS == LAST_SAMPLE[0])
+      group_last0.push_back(sampled_ps);
+    if (model_words % GROUP_WORDS == LAST_SAMPLE[1])
+      group_last1.push_back(sampled_ps);
     parity   = model_words % 2;
     sample_i = int'($signed(word[11:0]));
     sample_q = int'($signed(word[23:12]));
@@ -335,6 +346,44 @@ package drtx_model_pkg;
     if (seq < 0 || seq >= group_first.size())
       return -1;
     return group_first[seq];
+  endfunction
+
+  // Time of the last ADC word of a lane's group in ps, or -1
+  function automatic longint group_end_ps(int seq, int lane);
+    if (lane == 0)
+      return (seq >= 0 && seq < group_last0.size()) ? group_last0[seq] : -1;
+    return (seq >= 0 && seq < group_last1.size()) ? group_last1[seq] : -1;
+  endfunction
+
+  // ==========================================================================
+  // Rounding edge
+  // ==========================================================================
+
+  // Value of q for the next word that brings S within a few units of a
+  // rounding step of Q, from below or from above, with abs(q) up to limit.
+  // A carry error in the low bits of S then changes Q by one.
+  function automatic int rounding_edge_q(int limit, bit from_below);
+    longint rest;
+    longint total;
+    int     phase;
+    int     distance;
+    int     best;
+    int     best_distance;
+    rest = 0;
+    for (int index = 1; index < Q_TERMS; index++)
+      rest += longint'(q_tap(index)) * longint'(q_history[index - 1]);
+    best          = 0;
+    best_distance = 8192;
+    for (int value = -limit; value <= limit; value++) begin
+      total    = rest + longint'(q_tap(0)) * value + 4096;
+      phase    = int'(((total % 8192) + 8192) % 8192);
+      distance = from_below ? 8191 - phase : phase;
+      if (distance < best_distance) begin
+        best          = value;
+        best_distance = distance;
+      end
+    end
+    return best;
   endfunction
 
   // ==========================================================================

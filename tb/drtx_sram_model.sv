@@ -49,31 +49,54 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   logic [31:0] stuck_mask_b;
   logic [31:0] stuck_value_a;
   logic [31:0] stuck_value_b;
+  logic [31:0] recovery_mask_b;
+  logic [10:0] last_write_b;
 
   // ==========================================================================
   // Start state and faults
   // ==========================================================================
 
+  function automatic bit path_has(string path, string part);
+    for (int index = 0; index + part.len() <= path.len(); index++) begin
+      if (path.substr(index, index + part.len() - 1) == part)
+        return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Port A's read bit sticks at 1 and port B's at 0, so that each march
-  // element with the opposite background sees it.
+  // element with the opposite background sees it. B_descending is a write
+  // recovery fault: a 0 written through port B does not replace a 1 when the
+  // port's previous write went to the next higher address. Only descending
+  // elements trigger it, and only the last element reads it back.
+  // +sram_lane=N limits a fault to the SRAMs of lane N.
   initial begin
     string fault;
+    int    lane;
+    bit    chosen;
     for (int index = 0; index < WORDS; index++)
       memory[index] = $urandom;
-    read_a        = $urandom;
-    read_b        = $urandom;
-    stuck_mask_a  = '0;
-    stuck_mask_b  = '0;
-    stuck_value_a = '0;
-    stuck_value_b = '0;
-    fault         = "";
-    if ($value$plusargs("sram_fault=%s", fault)) begin
+    read_a          = $urandom;
+    read_b          = $urandom;
+    stuck_mask_a    = '0;
+    stuck_mask_b    = '0;
+    stuck_value_a   = '0;
+    stuck_value_b   = '0;
+    recovery_mask_b = '0;
+    last_write_b    = '1;
+    fault           = "";
+    chosen          = 1'b1;
+    if ($value$plusargs("sram_lane=%d", lane))
+      chosen = path_has($sformatf("%m"), $sformatf("u_lane%0d", lane));
+    if (chosen && $value$plusargs("sram_fault=%s", fault)) begin
       if (fault == "A") begin
         stuck_mask_a  = 32'd1 << FAULT_BIT;
         stuck_value_a = 32'd1 << FAULT_BIT;
       end
       if (fault == "B")
         stuck_mask_b = 32'd1 << FAULT_BIT;
+      if (fault == "B_descending")
+        recovery_mask_b = 32'd1 << FAULT_BIT;
     end
   end
 
@@ -131,9 +154,15 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
 
   always @(posedge clk_b) begin
     logic [31:0] merged;
+    logic [31:0] kept;
     merged = (memory[addr_b] & ~mask_b) | (din_b & mask_b);
     if (men_b && wen_b) begin
+      if (last_write_b == {1'b0, addr_b} + 11'd1) begin
+        kept   = memory[addr_b] & ~merged & recovery_mask_b;
+        merged = merged | kept;
+      end
       memory[addr_b] <= merged;
+      last_write_b   <= {1'b0, addr_b};
       if (ren_b)
         read_b <= merged;
     end else if (men_b && ren_b) begin

@@ -24,7 +24,7 @@ module drtx_tb;
   localparam int  SNAPSHOT_RING       = 16;
   localparam int  BIST_DATA_CYCLES    = 45000;
   localparam int  BIST_RING_CYCLES    = 100;
-  localparam int  WINDOW_GROUPS       = 40;
+  localparam int  WINDOW_GROUPS       = 70;
   localparam real EDGE_GUARD_NS       = 0.3;
   localparam real HOLD_LIMIT_NS       = 150000.0;
   localparam real HOLD_GAP_NS         = 1000000.0;
@@ -152,6 +152,8 @@ module drtx_tb;
   real     adc_phase   = 0.0;
   real     line_phase  = 3.1;
   real     ring_phase  = 1.7;
+  real     adc_period_next  = 10.0;
+  real     ring_period_next = 40.0;
   real     watchdog_ns = 500000.0;
   bit      clocks_ready = 1'b0;
   bit      run_done     = 1'b0;
@@ -161,7 +163,8 @@ module drtx_tb;
   // ==========================================================================
 
   // Edges are placed at absolute times, so that a few ppm of offset do not
-  // round away at 1 ps resolution.
+  // round away at 1 ps resolution. A new period takes effect at a rising
+  // edge, which becomes the phase reference.
   initial begin : adc_clock
     longint half_cycles;
     half_cycles = 0;
@@ -170,6 +173,11 @@ module drtx_tb;
       #(adc_phase + half_cycles * adc_period / 2.0 - $realtime);
       adc_clk = ~adc_clk;
       half_cycles++;
+      if (adc_clk && adc_period_next != adc_period) begin
+        adc_phase   = $realtime;
+        adc_period  = adc_period_next;
+        half_cycles = 1;
+      end
     end
   end
 
@@ -192,8 +200,26 @@ module drtx_tb;
       #(ring_phase + half_cycles * ring_period / 2.0 - $realtime);
       ring_clk = ~ring_clk;
       half_cycles++;
+      if (ring_clk && ring_period_next != ring_period) begin
+        ring_phase  = $realtime;
+        ring_period = ring_period_next;
+        half_cycles = 1;
+      end
     end
   end
+
+  // Period change at the next rising edge
+  task automatic set_adc_period(real period);
+    adc_period_next = period;
+    @(posedge adc_clk);
+    #(0.001);
+  endtask
+
+  task automatic set_ring_period(real period);
+    ring_period_next = period;
+    @(posedge ring_clk);
+    #(0.001);
+  endtask
 
   function automatic bit near_clock_edge(realtime when, real phase, real period);
     real half;
@@ -229,7 +255,7 @@ module drtx_tb;
   // ADC stimulus and model
   // ==========================================================================
 
-  typedef enum int {SOURCE_RANDOM, SOURCE_NOISE, SOURCE_GOLDEN} source_t;
+  typedef enum int {SOURCE_RANDOM, SOURCE_NOISE, SOURCE_GOLDEN, SOURCE_LEVELS} source_t;
 
   localparam int TONES = 12;
 
@@ -266,12 +292,38 @@ module drtx_tb;
     end
   endfunction
 
+  // Amplitude levels, each held for six blocks so that both lanes see three
+  // whole blocks of it. Level 0 aims every Q at a rounding step, where an
+  // error of a few units in the filter sum shows as one mantissa LSB.
+  localparam int LEVEL_WORDS      = 96;
+  localparam int AMPLITUDE_LEVELS = 6;
+  localparam int LEVEL_LIMIT [AMPLITUDE_LEVELS] = '{24, 24, 48, 120, 400, 2048};
+
+  function automatic logic [23:0] level_word(int upcoming);
+    int level;
+    int limit;
+    int sample_i;
+    int sample_q;
+    int value_q;
+    level    = (upcoming / LEVEL_WORDS) % AMPLITUDE_LEVELS;
+    limit    = LEVEL_LIMIT[level];
+    sample_i = $urandom_range(0, 2 * limit - 1) - limit;
+    sample_q = $urandom_range(0, 2 * limit - 1) - limit;
+    if (level == 0 && upcoming == model_words) begin
+      value_q  = rounding_edge_q(limit, 1'($urandom_range(0, 1)));
+      sample_q = (upcoming % 2 == 0) ? -value_q : value_q;
+    end
+    return {12'(sample_q), 12'(sample_i)};
+  endfunction
+
   function automatic logic [23:0] next_adc_word();
     int          upcoming;
     logic [11:0] earlier;
     logic [11:0] later;
     upcoming = adc_high_edges + 1 - FIRST_ACTIVE_EDGE;
     case (adc_source)
+      SOURCE_LEVELS:
+        return level_word(upcoming < 0 ? 0 : upcoming);
       SOURCE_NOISE: begin
         earlier = noise_value();
         later   = noise_value();
@@ -364,48 +416,47 @@ module drtx_tb;
   // Flags
   // ==========================================================================
 
-  // Each flag bit keeps its unreported events, with the earliest time at
-  // which FLAGS may show one and the time by which it must.
-  realtime flag_early [7][$];
-  realtime flag_late  [7][$];
-  bit      flag_must  [7][$];
-  logic    hold_sampled [2] = '{1'b0, 1'b0};
+  // Each flag event waits here until FLAGS reports it, with the earliest time
+  // at which FLAGS may show it and the time by which it must. The events
+  // share one queue because Verilator 5.046 loses push_back on an element of
+  // an array of queues inside a function.
+  typedef struct {
+    int      index;
+    realtime early;
+    realtime late;
+    bit      must;
+  } flag_record_t;
+
+  flag_record_t flag_records [$];
+  logic         hold_sampled [2] = '{1'b0, 1'b0};
 
   function automatic void flag_event(int index, realtime early, realtime late, bit must);
-    flag_early[index].push_back(early);
-    flag_late[index].push_back(late);
-    flag_must[index].push_back(must);
+    flag_record_t record;
+    record.index = index;
+    record.early = early;
+    record.late  = late;
+    record.must  = must;
+    flag_records.push_back(record);
   endfunction
 
   function automatic void settle_flag_events(realtime late);
-    for (int index = 0; index < 7; index++) begin
-      for (int event_index = 0; event_index < flag_late[index].size(); event_index++) begin
-        if (flag_late[index][event_index] == LATER)
-          flag_late[index][event_index] = late;
-      end
+    foreach (flag_records[position]) begin
+      if (flag_records[position].late == LATER)
+        flag_records[position].late = late;
     end
   endfunction
 
   // Events just before a reset of their domain
   function automatic void relax_flag_events(int index);
-    for (int event_index = 0; event_index < flag_early[index].size(); event_index++) begin
-      if (flag_late[index][event_index] >= $realtime - 3 * ring_period)
-        flag_must[index][event_index] = 1'b0;
+    foreach (flag_records[position]) begin
+      if (flag_records[position].index == index &&
+          flag_records[position].late >= $realtime - 3 * ring_period)
+        flag_records[position].must = 1'b0;
     end
   endfunction
 
   function automatic void clear_flag_events();
-    for (int index = 0; index < 7; index++) begin
-      flag_early[index].delete();
-      flag_late[index].delete();
-      flag_must[index].delete();
-    end
-  endfunction
-
-  function automatic void drop_flag_event(int index, int event_index);
-    flag_early[index].delete(event_index);
-    flag_late[index].delete(event_index);
-    flag_must[index].delete(event_index);
+    flag_records.delete();
   endfunction
 
   // Hold events
@@ -435,13 +486,15 @@ module drtx_tb;
       due      = 0;
       possible = 0;
       single   = -1;
-      for (int event_index = 0; event_index < flag_early[index].size(); event_index++) begin
-        if (flag_early[index][event_index] <= executed) begin
-          possible++;
-          single = event_index;
+      foreach (flag_records[position]) begin
+        if (flag_records[position].index == index) begin
+          if (flag_records[position].early <= executed) begin
+            possible++;
+            single = position;
+          end
+          if (flag_records[position].must && flag_records[position].late + window <= executed)
+            due++;
         end
-        if (flag_must[index][event_index] && flag_late[index][event_index] + window <= executed)
-          due++;
       end
       if (value[index] && possible == 0)
         fail($sformatf("FLAGS bit %0d set with no event (0x%04h)", index, value));
@@ -450,14 +503,16 @@ module drtx_tb;
 
       // Reported events
       if (value[index] && due == 0 && possible == 1) begin
-        drop_flag_event(index, single);
+        flag_records.delete(single);
       end else begin
-        for (int event_index = flag_early[index].size() - 1; event_index >= 0; event_index--) begin
-          if (flag_late[index][event_index] + window <= executed &&
-              (value[index] || !flag_must[index][event_index]))
-            drop_flag_event(index, event_index);
-          else if (value[index] && flag_early[index][event_index] <= executed)
-            flag_must[index][event_index] = 1'b0;
+        for (int position = flag_records.size() - 1; position >= 0; position--) begin
+          if (flag_records[position].index == index) begin
+            if (flag_records[position].late + window <= executed &&
+                (value[index] || !flag_records[position].must))
+              flag_records.delete(position);
+            else if (value[index] && flag_records[position].early <= executed)
+              flag_records[position].must = 1'b0;
+          end
         end
       end
     end
@@ -781,11 +836,9 @@ module drtx_tb;
     release_resets(1'b1, 1'b1, 1'b1);
 
     // Power-up buffer flags are optional
-    for (int index = 0; index < 7; index++) begin
-      for (int event_index = 0; event_index < flag_must[index].size(); event_index++) begin
-        if (index != FLAG_RING)
-          flag_must[index][event_index] = 1'b0;
-      end
+    foreach (flag_records[position]) begin
+      if (flag_records[position].index != FLAG_RING)
+        flag_records[position].must = 1'b0;
     end
 
     wait_ring_edges(FIRST_ACTIVE_EDGE + 1);
@@ -804,6 +857,15 @@ module drtx_tb;
   // Run: workload
   // ==========================================================================
 
+  // A full turn of the write pointer (4096 words) and a few groups more
+  localparam int WRAP_GROUPS = 4096 / STORED_WORDS + 3;
+
+  function automatic int lane_groups(int lane);
+    if (lane == 0)
+      return u_lane0.good_seq[u_lane0.good_seq.size() - 1] - u_lane0.good_seq[0] + 1;
+    return u_lane1.good_seq[u_lane1.good_seq.size() - 1] - u_lane1.good_seq[0] + 1;
+  endfunction
+
   task automatic run_workload();
     int      start0;
     int      start1;
@@ -816,6 +878,7 @@ module drtx_tb;
     string   figure;
     string   full;
 
+    adc_source = SOURCE_LEVELS;
     power_up(RESET_RING_CYCLES * ring_period);
     start_traffic(66, 66);
     read_flags();
@@ -848,6 +911,13 @@ module drtx_tb;
     check_counters(1);
     read_flags();
     expect_register(REG_STATUS, 16'h0003);
+
+    // The window must take each lane past a full turn of its write pointer
+    for (int lane = 0; lane < 2; lane++) begin
+      if (lane_groups(lane) < WRAP_GROUPS)
+        fail($sformatf("lane %0d sent %0d groups since reset, short of the %0d of a pointer turn",
+                       lane, lane_groups(lane), WRAP_GROUPS));
+    end
   endtask
 
   // ==========================================================================
@@ -1048,6 +1118,114 @@ module drtx_tb;
     wait_good_frames(1, 2, 6 * group_time());
     gaps_allowed = 2'b00;
     read_flags();
+
+    adc_reset_before_sync();
+    adc_then_line_reset();
+    adc_reset_with_disable();
+  endtask
+
+  // Next SYNC of a lane in steady traffic, from two frames one group apart.
+  // After a resend the lane needs up to eight groups to catch up.
+  localparam int STEADY_TRIES = 16;
+
+  task automatic predict_sync(int lane, output int predicted);
+    int first;
+    int second;
+    int tries;
+    wait_sync(lane, second, 4 * group_time());
+    tries = 0;
+    do begin
+      first = second;
+      wait_sync(lane, second, 4 * group_time());
+      tries++;
+    end while ((second - first < GROUP_WORDS - 2 || second - first > GROUP_WORDS + 2) &&
+               tries < STEADY_TRIES);
+    if (tries == STEADY_TRIES)
+      fail($sformatf("lane %0d frames are not one group apart", lane));
+    predicted = 2 * second - first;
+  endtask
+
+  // ADC reset in each of the three edges before a frame start
+  task automatic adc_reset_before_sync();
+    int predicted;
+    for (int lead = 1; lead <= 3; lead++) begin
+      predict_sync(lead % 2, predicted);
+      while (lane_edge(lead % 2) < predicted - lead - 1)
+        @(negedge line_clk);
+      wait_quiet(0.0);
+      assert_resets(1'b1, 1'b0, 1'b0);
+      #(RESET_RING_CYCLES * ring_period);
+      wait_quiet(0.0);
+      release_resets(1'b1, 1'b0, 1'b0);
+      wait_fresh(0, 6 * group_time());
+      wait_fresh(1, 6 * group_time());
+      if (fresh_seq(0) != 0 || fresh_seq(1) != 0)
+        fail($sformatf("first groups after the ADC reset are %0d and %0d, expected 0",
+                       fresh_seq(0), fresh_seq(1)));
+      wait_good_frames(0, 2, 4 * group_time());
+    end
+    check_counters(0);
+    check_counters(1);
+    read_flags();
+  endtask
+
+  // ADC reset, then a line reset after a gap in ring_clk cycles
+  localparam int RESET_GAPS = 5;
+  localparam int RESET_GAP_CYCLES [RESET_GAPS] = '{0, 1, 2, 5, 12};
+
+  task automatic adc_then_line_reset();
+    realtime length;
+    int      start;
+    length = RESET_RING_CYCLES * ring_period;
+    for (int index = 0; index < RESET_GAPS; index++) begin
+      wait_sync(index % 2, start, 4 * group_time());
+      wait_line_edges($urandom_range(1, 200));
+      pulse_resets(1'b1, 1'b0, 1'b0, length);
+      wait_ring_edges(RESET_GAP_CYCLES[index]);
+      pulse_resets(1'b0, 1'b1, 1'b0, length);
+      wait_fresh(0, 8 * group_time());
+      wait_fresh(1, 8 * group_time());
+      check_restart_group(0);
+      check_restart_group(1);
+      wait_good_frames(0, 2, 4 * group_time());
+      wait_good_frames(1, 2, 4 * group_time());
+    end
+    check_counters(0);
+    check_counters(1);
+    read_flags();
+  endtask
+
+  // Lane 1 disabled during an ADC reset, with ring_clk at 8 MHz so that the
+  // ADC domain's first group boundary falls before the configuration is
+  // sent again. The two passes differ by one transfer, so that the ring side
+  // of the handshake enters the reset in both of its states.
+  localparam real SLOW_RING_PERIOD = 125.0;
+
+  task automatic adc_reset_with_disable();
+    real nominal;
+    nominal = ring_period;
+    set_ring_period(SLOW_RING_PERIOD);
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 1)
+        reg_write(REG_SETPOINT1, 16'd66, 16'd66);
+      wait_quiet(0.0);
+      assert_resets(1'b1, 1'b0, 1'b0);
+      reg_write(REG_LANE_EN, 16'h0001, 16'h0001);
+      wait_quiet(0.0);
+      release_resets(1'b1, 1'b0, 1'b0);
+      fork
+        expect_silence(1, 6 * group_time());
+        wait_fresh(0, 6 * group_time());
+      join
+      expect_register(REG_STATUS, 16'h0003);
+      reg_write(REG_LANE_EN, 16'h0003, 16'h0003);
+      wait_fresh(1, 6 * group_time());
+      wait_good_frames(1, 2, 4 * group_time());
+    end
+    set_ring_period(nominal);
+    check_counters(0);
+    check_counters(1);
+    read_flags();
   endtask
 
   // ==========================================================================
@@ -1230,15 +1408,36 @@ module drtx_tb;
     wait_good_frames(lane, 2, 4 * group_time());
   endtask
 
+  // Holds rising one to four edges before a predicted frame start
+  task automatic holds_before_sync(int lane);
+    int predicted;
+    for (int lead = 1; lead <= 4; lead++) begin
+      predict_sync(lane, predicted);
+      hold_edges(lane, predicted - lead, $urandom_range(1, 3));
+    end
+    wait_good_frames(lane, 2, 4 * group_time());
+  endtask
+
+  // Lane 1 is held past a full buffer. Holds in the last words of its frames
+  // follow while the buffer is still full, and each shifts the resent
+  // frame's commit against the group starts. Together they discard 32 to 63
+  // groups, so that DISCARDS1 shows bit 5 set.
+  localparam real LONG_HOLD_NS   = 200000.0;
+  localparam real FLAG_READ_NS   = 20000.0;
+  localparam int  DRAIN_HOLDS    = 16;
+  localparam int  LEAST_DISCARDS = 32;
+
   task automatic run_hold_short();
     int          gaps_before;
     int          missing_before;
     int          last_discard;
+    int          start;
     logic [15:0] value;
     realtime     executed;
+    realtime     held;
 
     power_up(RESET_RING_CYCLES * ring_period);
-    start_traffic(SETPOINT_MAX, SETPOINT_MIN);
+    start_traffic(SETPOINT_MIN, SETPOINT_MAX);
     #(4 * group_time());
     read_flags();
     steady = 2'b11;
@@ -1248,24 +1447,37 @@ module drtx_tb;
     check_counters(1);
     read_flags();
 
-    // Discarding hold on lane 1
+    // Discarding hold on lane 1, with FLAGS read twice while it stays high
     gaps_allowed[1] = 1'b1;
     gaps_before     = gap_total(1);
     missing_before  = u_lane1.missing_seq.size();
-    last_discard    = 0;
     fork
       begin
+        wait_sync(1, start, 4 * group_time());
+        wait_line_edges(FRAME_WORDS + 4);
         wait_quiet(0.0);
         lane1_hold = 1'b1;
-        #(190000.0);
+        held       = $realtime;
+        #(FLAG_READ_NS);
+        read_flags();
+        #(FLAG_READ_NS);
+        read_flags();
+        #(held + LONG_HOLD_NS - $realtime);
         wait_quiet(0.0);
         lane1_hold = 1'b0;
-
-        // Last group that can be discarded
-        last_discard = model_words / GROUP_WORDS + 2;
       end
-      short_holds(0);
+      begin
+        holds_before_sync(0);
+        short_holds(0);
+      end
     join
+
+    // Holds while the buffer is full
+    for (int index = 0; index < DRAIN_HOLDS; index++) begin
+      wait_sync(1, start, 4 * group_time());
+      hold_edges(1, start + $urandom_range(200, 216), $urandom_range(1, 40));
+    end
+    last_discard = model_words / GROUP_WORDS + 2;
 
     // Gaps reach the pins after the backlog
     begin
@@ -1275,9 +1487,11 @@ module drtx_tb;
         @(posedge line_clk);
       wait_line_edges(8);
     end
-    if (gap_total(1) == gaps_before)
-      fail("lane 1 shows no gap after a 190 us hold");
     discards_expected[1] = gap_total(1) - gaps_before;
+    if (discards_expected[1] < LEAST_DISCARDS || discards_expected[1] >= 2 * LEAST_DISCARDS)
+      fail($sformatf("lane 1 shows %0d gaps after a %0.0f us hold, expected %0d to %0d",
+                     discards_expected[1], LONG_HOLD_NS / 1000.0, LEAST_DISCARDS,
+                     2 * LEAST_DISCARDS - 1));
 
     // Overflow events
     for (int index = missing_before; index < u_lane1.missing_seq.size(); index++) begin
@@ -1507,6 +1721,40 @@ module drtx_tb;
   // Run: BIST
   // ==========================================================================
 
+  localparam int  MARCH_CYCLES    = 20480;
+  localparam real SLOW_ADC_PERIOD = 4000.0;
+
+  localparam logic [31:0] READ_BIST_STATUS = ring_command(1'b0, REG_BIST_STATUS, 16'h0000);
+
+  // Data clock edges since the accepted request. Engine A's march takes at
+  // least MARCH_CYCLES adc_clk cycles and engine B's, which follows it, at
+  // least MARCH_CYCLES line_clk cycles, so busy may not clear before
+  // bist_shortest.
+  bit      bist_counting     = 1'b0;
+  int      bist_adc_edges    = 0;
+  int      bist_line_edges   = 0;
+  int      bist_engine_edges = 0;
+  realtime bist_shortest     = LATER;
+  realtime bist_longest      = LATER;
+
+  always @(posedge adc_clk) begin
+    if (bist_counting)
+      bist_adc_edges++;
+  end
+
+  always @(posedge line_clk) begin
+    if (bist_counting) begin
+      bist_line_edges++;
+      if (bist_adc_edges >= MARCH_CYCLES)
+        bist_engine_edges++;
+      if (bist_engine_edges == MARCH_CYCLES)
+        bist_shortest = $realtime;
+      if (bist_adc_edges >= BIST_DATA_CYCLES && bist_line_edges >= BIST_DATA_CYCLES &&
+          bist_longest == LATER)
+        bist_longest = $realtime + BIST_RING_CYCLES * ring_period;
+    end
+  end
+
   task automatic bist_request(output realtime executed);
     logic [31:0] response;
     ring_access(1'b1, REG_BIST_CTRL, 16'h0001, '0, response, executed);
@@ -1514,37 +1762,88 @@ module drtx_tb;
       fail("BIST request flagged as a failed check");
   endtask
 
-  // Poll until done
-  task automatic bist_wait_done(input realtime started, output logic [15:0] status,
-                                output realtime busy_until);
-    realtime limit;
-    realtime executed;
-    limit      = started + BIST_DATA_CYCLES * (adc_period > line_period ? adc_period : line_period) +
-                 BIST_RING_CYCLES * ring_period;
+  // Status against the run length. Done and pass are set only as busy
+  // clears.
+  function automatic void check_bist_status(logic [15:0] status, realtime requested,
+                                            realtime executed);
+    if (status[BIST_BUSY]) begin
+      if (status[BIST_DONE] || status[BIST_PASS])
+        fail($sformatf("BIST_STATUS 0x%04h shows done or pass while busy", status));
+      if (executed > bist_longest)
+        fail($sformatf("BIST still busy %0.0f ns after its request", executed - requested));
+    end else if (executed < bist_shortest) begin
+      fail($sformatf("BIST ended %0.0f ns after its request, before its shortest run",
+                     executed - requested));
+    end
+  endfunction
+
+  // Polls every 20 us until 40 us before the shortest end, then back to back
+  // until busy clears. Back-to-back reads alternate between two spacings so
+  // that they fall on both parities of ring_clk. With slow_adc, adc_clk runs
+  // at 250 kHz from the end of engine A's share until busy clears, which
+  // stretches the final flush handshake over several reads.
+  task automatic bist_wait_done(input realtime started, input bit slow_adc,
+                                output logic [15:0] status, output realtime busy_until);
+    realtime     executed;
+    realtime     previous;
+    realtime     close;
+    logic [31:0] response;
+    int          polls;
+
+    close      = started + MARCH_CYCLES * (period_ns + line_period) - 40000.0;
     status     = 16'h0001;
     busy_until = started;
-    while (status[BIST_BUSY]) begin
+    while (status[BIST_BUSY] && $realtime < close) begin
       #(20000.0);
       reg_read(REG_BIST_STATUS, status, executed);
+      check_bist_status(status, started, executed);
       if (status[BIST_BUSY])
         busy_until = executed;
-      if (status[BIST_BUSY] && executed > limit + SNAPSHOT_RING * ring_period) begin
-        fail($sformatf("BIST still busy %0.0f ns after its request", executed - started));
-        break;
-      end
+      if (slow_adc && bist_adc_edges >= MARCH_CYCLES + 1024 && adc_period_next != SLOW_ADC_PERIOD)
+        adc_period_next = SLOW_ADC_PERIOD;
     end
+
+    polls = 0;
+    ring_shift(READ_BIST_STATUS, response);
+    previous = ring_exec_time;
+    while (status[BIST_BUSY] && $realtime < bist_longest + 40000.0) begin
+      if (polls % 2 == 1)
+        @(posedge ring_clk);
+      ring_shift(READ_BIST_STATUS, response);
+      status = response[23:8];
+      if (response[31] || response[30:24] !== REG_BIST_STATUS)
+        fail($sformatf("ring response 0x%08h to a BIST_STATUS read", response));
+      check_bist_status(status, started, previous);
+      if (status[BIST_BUSY])
+        busy_until = previous;
+      previous = ring_exec_time;
+      polls++;
+    end
+    ring_shift(FILLER, response);
+    filler_pending = 1'b1;
+    if (status[BIST_BUSY])
+      fail($sformatf("BIST still busy %0.0f ns after its request", $realtime - started));
+    if (adc_period_next != period_ns)
+      set_adc_period(period_ns);
+    bist_counting = 1'b0;
+    $display("%0d back-to-back BIST_STATUS reads at the end of the run", polls);
   endtask
 
   task automatic run_bist();
     string       fault;
+    int          fault_lane;
     logic [15:0] status;
     logic [15:0] expected;
+    logic [1:0]  lanes;
     realtime     requested;
     realtime     executed;
     realtime     busy_until;
 
-    fault = "";
+    fault      = "";
+    fault_lane = -1;
     void'($value$plusargs("sram_fault=%s", fault));
+    void'($value$plusargs("sram_lane=%d", fault_lane));
+    lanes = (fault_lane < 0) ? 2'b11 : 2'(1 << fault_lane);
     power_up(RESET_RING_CYCLES * ring_period);
 
     if (fault == "") begin
@@ -1563,7 +1862,18 @@ module drtx_tb;
     end
 
     // Accepted run
-    bist_request(requested);
+    fork
+      begin
+        @(ring_executed);
+        bist_adc_edges    = 0;
+        bist_line_edges   = 0;
+        bist_engine_edges = 0;
+        bist_shortest     = LATER;
+        bist_longest      = LATER;
+        bist_counting     = 1'b1;
+      end
+      bist_request(requested);
+    join
     u_lane0.flush_now();
     u_lane1.flush_now();
     flag_event(FLAG_BUFFER0, requested, requested + 2000.0, 1'b1);
@@ -1572,12 +1882,12 @@ module drtx_tb;
     if (status !== 16'(1 << BIST_BUSY))
       fail($sformatf("BIST_STATUS after the request is 0x%04h, expected busy alone", status));
 
-    // A stuck read bit fails its port's engine on both lanes
+    // A port fault fails its engine on each lane that has it
     expected = 16'((1 << BIST_DONE) | (1 << BIST_PASS));
     if (fault == "A")
-      expected = 16'((1 << BIST_DONE) | (1 << BIST_FAIL_A0) | (1 << BIST_FAIL_A1));
-    if (fault == "B")
-      expected = 16'((1 << BIST_DONE) | (1 << BIST_FAIL_B0) | (1 << BIST_FAIL_B1));
+      expected = 16'((1 << BIST_DONE) | (lanes[0] << BIST_FAIL_A0) | (lanes[1] << BIST_FAIL_A1));
+    if (fault == "B" || fault == "B_descending")
+      expected = 16'((1 << BIST_DONE) | (lanes[0] << BIST_FAIL_B0) | (lanes[1] << BIST_FAIL_B1));
 
     if (fault == "") begin
       // Requests during the run
@@ -1590,7 +1900,7 @@ module drtx_tb;
       expected = expected | 16'(1 << BIST_REFUSED);
     end
 
-    bist_wait_done(requested, status, busy_until);
+    bist_wait_done(requested, fault == "", status, busy_until);
     $display("BIST_STATUS 0x%04h, busy until %0.1f us after the request", status,
              (busy_until - requested) / 1000.0);
     if (status !== expected)
@@ -1748,9 +2058,11 @@ module drtx_tb;
       default: ;
     endcase
 
-    adc_period  = period_ns;
-    line_period = period_ns * (1.0 + line_ppm * 1.0e-6);
-    ring_period = 4.0 * period_ns * (1.0 + ring_ppm * 1.0e-6);
+    adc_period       = period_ns;
+    line_period      = period_ns * (1.0 + line_ppm * 1.0e-6);
+    ring_period      = 4.0 * period_ns * (1.0 + ring_ppm * 1.0e-6);
+    adc_period_next  = adc_period;
+    ring_period_next = ring_period;
     adc_phase   = 0.0;
     line_phase  = period_ns * ($urandom_range(5, 95) / 100.0);
     ring_phase  = period_ns * ($urandom_range(5, 395) / 100.0);
