@@ -245,27 +245,27 @@ module drtx_compressor (
   end
 
   exponent_latency : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     exponent_due && !cmp_exp_valid |-> exponent_age < 3'd4
   );
 
   exponent_expected : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     cmp_exp_valid |-> exponent_due && cmp_mant_valid && mant_position == 4'd0
   );
 
   i_aligned : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     dec_valid |-> dec_i[1:0] == 2'b00
   );
 
   first_aligned : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     dec_valid |-> dec_first == (position == 4'd0)
   );
 
   mantissa_order : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     mant_running |-> cmp_mant_valid && mant_position == mant_expected
   );
 

@@ -82,7 +82,7 @@ module drtx_event_counter #(
   end
 
   increment_spacing : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     increment_seen |-> !increment
   );
 

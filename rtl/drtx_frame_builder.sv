@@ -115,7 +115,7 @@ module drtx_frame_builder #(
   // The flush is set throughout a line reset and for the first cycles after
   // it, so it also masks the reset.
   idle_decision_latency: assert property (
-    @(posedge clk) disable iff (flush)
+    @(posedge clk) disable iff (flush || !rst_n)
     start_ready == $past(cfg_valid_line && !hold && spacing_done &&
                          (write_pointer - frame_pointer >= start_threshold - frame_pointer))
   );
@@ -239,7 +239,7 @@ module drtx_frame_builder #(
   end
 
   tag_lane_matches: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     (active && position == POS_SYNC && !abandon) |-> read_data[30] == LANE[0]
   );
 

@@ -245,7 +245,7 @@ module drtx_lane_buffer (
   end
 
   write_within_room: assert property (
-    @(posedge adc_clk)
+    @(posedge adc_clk) disable iff (!adc_rst_n)
     write_accept |-> words_used < 13'(BUFFER_WORDS)
   );
 

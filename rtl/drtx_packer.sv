@@ -197,12 +197,12 @@ module drtx_packer (
   // ==========================================================================
 
   tag_alone : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     tag_start |-> !word_ready
   );
 
   block_aligned : assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     cmp_mant_valid |-> cmp_exp_valid == (position == 4'd0)
   );
 
