@@ -18,9 +18,10 @@ as the sign-off command reports them.
    ==== ========================================================= ========= ================================================== ==========================================
    No.  Failing case                                              Severity  Fix or reason                                      Test or run
    ==== ========================================================= ========= ================================================== ==========================================
-   1    One start ran both BIST engines on the same SRAMs, so     serious   Engines run one after the other, one lane at a     ``+test=bist`` (10.000 and 10.001 ns,
-        port A wrote an address two cycles before port B read             time; start only with both lanes disabled;         stuck bit on port A and on port B);
-        it and good silicon failed March C-                                quiet cycles around BIST_EN                        SRAM wrapper assertion
+   1    One start ran both BIST engines on the same SRAMs, so     serious   Engines run one after the other, one lane at a     ``+test=bist`` (10.000 and 10.001 ns);
+        port A wrote an address two cycles before port B read             time; start only with both lanes disabled;         a stuck bit on port A of lane 1 and a
+        it and good silicon failed March C-                                quiet cycles around BIST_EN                        write fault on port B of lane 0; SRAM
+                                                                                                                              wrapper assertion
    2    A 3 µs hold lead made the buffer absorb 153 µs, and a     serious   A hold acts at once; the frame in progress is      ``+test=hold`` at set point 88
         set point of 160 lost a group                                      abandoned and resent; set point 66 to 88, derived
                                                                            in the Design Specification, section 3.4

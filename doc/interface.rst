@@ -54,7 +54,10 @@ IOVSS pads. Their places are given in the plan.
 ----------
 
 The three clock inputs are asynchronous to each other. adc_clk and line_clk
-run at up to 100 MHz and ring_clk at up to 25 MHz. lane0_clk and lane1_clk are
+run at up to 100 MHz and ring_clk at up to 25 MHz. Any clock may run slower,
+and may change its period from one edge to the next. Bounds given in ring_clk
+periods assume that adc_clk and line_clk run at least four times as fast as
+ring_clk. lane0_clk and lane1_clk are
 line_clk, forwarded through output pads. Lane words change after the rising
 edge of line_clk and are captured by the serializer on the next rising edge of
 the forwarded clock.
@@ -195,8 +198,8 @@ At the start of each group, a lane that is enabled stores the group only if
 its buffer has room for all 66 words, counted from the committed read pointer
 as known to the write side. Otherwise the group is discarded: the lane's
 DISCARDS counter increments, the overflow flag is set and the next stored
-group carries the discontinuity flag. A lane enable or disable takes effect at
-a group boundary. A disabled lane stores nothing and counts no discards.
+group carries the discontinuity flag. This holds for a hold of any length.
+A lane enable or disable takes effect at a group boundary. A disabled lane stores nothing and counts no discards.
 
 6 Line words and frames
 =======================
@@ -402,7 +405,8 @@ lane 1's. Engine B then does the same through port B on line_clk. The engines
 never run together. Each step of the march writes or reads all four SRAMs of
 the lane at once, with data of all zeros or all ones, and compares every read
 bit. At the end the buffers restart empty, busy clears, done sets, pass is set
-when no step failed, and bits [7:4] show which engine and lane failed. Each
+when no step failed, and bits [7:4] show which engine and lane failed. A fail
+bit may already be set while busy, once its march has ended. Each
 march is ten operations on each of the 1024 addresses, so a run keeps busy
 set for at least 20,480 adc_clk cycles plus 20,480 line_clk cycles, and for at
 most 45,000 cycles of each data clock plus 100 ring_clk periods.
