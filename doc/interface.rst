@@ -21,28 +21,28 @@ drive the board use the 30 mA pad. Table 1 lists the signal ports.
 
 .. table:: Table 1. Signal ports
 
-   ============== ===== ========== ====================== =================================================
-   Port           Dir   Clock      Pad cell               Function
-   ============== ===== ========== ====================== =================================================
-   adc_clk        in    --         sg13g2_IOPadIn         ADC clock, forwarded with the data, 100 MHz
-   adc_data[23:0] in    adc_clk    sg13g2_IOPadIn         Two samples per clock; scan-in on bits [5:0]
-   adc_rst_n      in    async      sg13g2_IOPadIn         ADC domain reset, active low
-   line_clk       in    --         sg13g2_IOPadIn         Line clock from the serializer, 100 MHz
-   line_rst_n     in    async      sg13g2_IOPadIn         Line domain reset, active low
-   lane0_clk      out   line_clk   sg13g2_IOPadOut30mA    Forwarded line clock for lane 0
-   lane0_data[9:0] out  lane0_clk  sg13g2_IOPadOut30mA    Lane 0 line word; scan-out on bits [5:0]
-   lane0_hold     in    async      sg13g2_IOPadIn         Lane 0 protection-switch hold; scan-in of chain 6
-   lane1_clk      out   line_clk   sg13g2_IOPadOut30mA    Forwarded line clock for lane 1
-   lane1_data[9:0] out  lane1_clk  sg13g2_IOPadOut30mA    Lane 1 line word; scan-out of chain 6 on bit 0
-   lane1_hold     in    async      sg13g2_IOPadIn         Lane 1 protection-switch hold
-   ring_clk       in    --         sg13g2_IOPadIn         Register ring clock, 25 MHz
-   ring_rst_n     in    async      sg13g2_IOPadIn         Ring domain reset, active low
-   ring_sel       in    ring_clk   sg13g2_IOPadIn         Ring shift enable; its falling edge executes
-   ring_sdi       in    ring_clk   sg13g2_IOPadIn         Ring serial data in; scan-in of chain 7
-   ring_sdo       out   ring_clk   sg13g2_IOPadOut30mA    Ring serial data out; scan-out of chain 7
-   test_mode      in    static     sg13g2_IOPadIn         Test mode, low in operation
-   scan_en        in    static     sg13g2_IOPadIn         Scan shift enable, low in operation
-   ============== ===== ========== ====================== =================================================
+   =============== ===== ========== ====================== =================================================
+   Port            Dir   Clock      Pad cell               Function
+   =============== ===== ========== ====================== =================================================
+   adc_clk         in    --         sg13g2_IOPadIn         ADC clock, forwarded with the data, 100 MHz
+   adc_data[23:0]  in    adc_clk    sg13g2_IOPadIn         Two samples per clock; scan-in on bits [5:0]
+   adc_rst_n       in    async      sg13g2_IOPadIn         ADC domain reset, active low
+   line_clk        in    --         sg13g2_IOPadIn         Line clock from the serializer, 100 MHz
+   line_rst_n      in    async      sg13g2_IOPadIn         Line domain reset, active low
+   lane0_clk       out   line_clk   sg13g2_IOPadOut30mA    Forwarded line clock for lane 0
+   lane0_data[9:0] out   lane0_clk  sg13g2_IOPadOut30mA    Lane 0 line word; scan-out on bits [5:0]
+   lane0_hold      in    async      sg13g2_IOPadIn         Lane 0 protection-switch hold; scan-in of chain 6
+   lane1_clk       out   line_clk   sg13g2_IOPadOut30mA    Forwarded line clock for lane 1
+   lane1_data[9:0] out   lane1_clk  sg13g2_IOPadOut30mA    Lane 1 line word; scan-out of chain 6 on bit 0
+   lane1_hold      in    async      sg13g2_IOPadIn         Lane 1 protection-switch hold
+   ring_clk        in    --         sg13g2_IOPadIn         Register ring clock, 25 MHz
+   ring_rst_n      in    async      sg13g2_IOPadIn         Ring domain reset, active low
+   ring_sel        in    ring_clk   sg13g2_IOPadIn         Ring shift enable; its falling edge executes
+   ring_sdi        in    ring_clk   sg13g2_IOPadIn         Ring serial data in; scan-in of chain 7
+   ring_sdo        out   ring_clk   sg13g2_IOPadOut30mA    Ring serial data out; scan-out of chain 7
+   test_mode       in    static     sg13g2_IOPadIn         Test mode, low in operation
+   scan_en         in    static     sg13g2_IOPadIn         Scan shift enable, low in operation
+   =============== ===== ========== ====================== =================================================
 
 The supply pads are five VDD and five VSS core pads and four IOVDD and four
 IOVSS pads. Their places are given in the plan.

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh  Checks run on every landing
+# ==============================================================================
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+# Every step runs, so one miss does not hide the others
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@" > "$LOG_DIR/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($(tail -1 "$LOG_DIR/$name.log"))"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL, last lines of $LOG_DIR/$name.log:"
+    tail -25 "$LOG_DIR/$name.log" | sed 's/^/   | /'
+  fi
+}
+
+# ==============================================================================
+# Function
+# ==============================================================================
+
+step model_selftest python3 model/drtx_model.py --self-test
+step function signoff run signoff/drtx.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 8 \
+  --out "$LOG_DIR/signoff_function"
+
+# ==============================================================================
+# Flow through global placement
+# ==============================================================================
+
+step flow make ci-flow
+step early signoff run signoff/drtx.toml --early build/drtx/place/drtx_chip.def \
+  --out "$LOG_DIR/signoff_early"
+step floorplan python3 scripts/check_floorplan.py build/drtx/place/drtx_chip.def
+step scan_shift make scan-sim
+
+echo "checks: $passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+  exit 1
+fi
