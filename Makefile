@@ -115,10 +115,20 @@ $(PLACE_DIR)/$(TOP).def: $(ORFS_RESULTS)/3_3_place_gp.odb
 $(ORFS_RESULTS)/4_cts.odb: $(PLACE_DIR)/$(TOP).def
 	$(ORFS) cts
 
+# Global routing stops the stage on overflow or missed slack
 $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb
 	$(ORFS) route
 
-# The kit's seal ring covers the outer edge of the die and joins the final GDS
+# Last repairs in every mode, on the routed database
+$(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+$(ORFS_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_fill.tcl RUN_LOG_NAME_STEM=6_1_fill
+
+# The kit's seal ring covers the outer edge of the die and joins the final
+# GDS. Its script lays the width along y and the height along x, so the
+# die's sides are passed the other way round.
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEAL_RING   := $(FINAL_DIR)/sealring.gds
 
@@ -128,22 +138,43 @@ $(SEAL_RING): $(PLACE_DIR)/$(TOP).def
 	  /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit }' $<); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz \
 	  -r $(KIT_KLAYOUT)/tech/scripts/sealring.py \
-	  -rd width=$$width -rd height=$$height -rd output=$(CURDIR)/$@
+	  -rd width=$$height -rd height=$$width -rd output=$(CURDIR)/$@
 
-$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/5_route.odb $(SEAL_RING)
-	$(ORFS) finish SEAL_GDS=$(CURDIR)/$(SEAL_RING)
+# The flow's final stages, from the filled database
+$(ORFS_RESULTS)/6_final.gds: $(ORFS_RESULTS)/6_1_fill.odb $(SEAL_RING)
+	$(ORFS) do-6_final.sdc do-6_report do-gds SEAL_GDS=$(CURDIR)/$(SEAL_RING)
 
-$(FINAL_DIR)/$(TOP).gds: $(ORFS_RESULTS)/6_final.gds
+# Device fill, and metal fill outside the core, go into the GDS alone
+$(FINAL_DIR)/$(TOP).gds: $(ORFS_RESULTS)/6_final.gds flow/gds_fill.py
 	@mkdir -p $(FINAL_DIR)
 	cp $(ORFS_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
-	cp $< $@
+	klayout -b -r flow/gds_fill.py -rd input_gds=$< -rd output_gds=$(@:.gds=.new.gds) \
+	  -rd top_cell=$(TOP) -rd areas_file=$(ORFS_RESULTS)/fill_areas.txt \
+	  -rd fill_rules=flow/fill.json
+	mv $(@:.gds=.new.gds) $@
 
-.PHONY: floorplan place cts route final
+.PHONY: floorplan place cts route eco final
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(PLACE_DIR)/$(TOP).def
 cts: $(ORFS_RESULTS)/4_cts.odb
 route: $(ORFS_RESULTS)/5_route.odb
+eco: $(ORFS_RESULTS)/5_4_eco.odb
 final: $(FINAL_DIR)/$(TOP).gds
+
+# ============================================================================
+# Layout checks and picture
+# ============================================================================
+
+.PHONY: check-clock-tree check-tm2 picture
+check-clock-tree: $(FINAL_DIR)/$(TOP).gds
+	TIMER="$(OPENROAD_EXE) -threads 4" scripts/check_clock_tree.sh $(FINAL_DIR)/$(TOP).def $(BUILD)/clock_tree
+
+check-tm2: $(FINAL_DIR)/$(TOP).gds
+	python3 scripts/check_tm2_spacing.py $< --top $(TOP) --report $(BUILD)/tm2_spacing.rpt
+
+picture: $(FINAL_DIR)/$(TOP).gds
+	QT_QPA_PLATFORM=offscreen klayout -b -r scripts/layout_picture.py \
+	  -rd input=$< -rd top=$(TOP) -rd output=doc/layout.png
 
 # ============================================================================
 # Hand-off views
@@ -244,7 +275,7 @@ equiv: $(PLACE_DIR)/$(TOP).def
 early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
 
-signoff: final views scan-sim xcheck
+signoff: final views scan-sim xcheck check-clock-tree check-tm2
 	signoff run $(SIGNOFF)
 
 # ============================================================================

@@ -88,11 +88,43 @@ export GPL_TIMING_DRIVEN     = 0
 export DONT_BUFFER_PORTS     = 1
 
 # ------------------------------------------------------------------------------
-# Clock tree, routing and finishing
+# Clock tree
 # ------------------------------------------------------------------------------
+
+# Each domain's input pad is the root of its tree. It drives one trunk tap
+# for each region of the floorplan, and leaves of at most 8 sinks, the
+# library's fanout limit. With leaves of 8, adc_clk (3572 sinks) needs 447
+# leaves and three branch levels above them (8^3 = 512), line_clk (1017)
+# and ring_clk (338) two or three. Five or six buffer levels of 0.15 to
+# 0.2 ns and repeated trunk wire of up to 2 mm put the insertion from the
+# pad near 2 ns at the slow corner, within the 3.5 ns limit, and leave most
+# of the 0.6 ns skew limit to routing and derates. The SRAM ports and the
+# lane clocks get taps of their own.
+export PRE_CTS_TCL = $(DRTX_FLOW)/cts.tcl
 
 # Hold into the SRAMs needs the extra margin
 export HOLD_SLACK_MARGIN = 0.1
 
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Antennas are repaired by the flow after global routing and again after
+# detailed routing.
+export PRE_GLOBAL_ROUTE_TCL  = $(DRTX_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DRTX_FLOW)/check_global_route.tcl
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
 # Decap cells next to some cells break Metal1 spacing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# The platform's fill tiles of 5 x 2 um left Metal1 at 30.6% and Metal2 at
+# 25.9% of the die, under the kit's 35%. On Metal1 to Metal3, tiles down
+# to 2 x 2 um, 0.5 um from wires (the kit asks 0.42) and 0.6 um apart, fill
+# the gaps between routes as well, and Metal3 needs them in the 800 um
+# window around the keep-out. Metal4 and Metal5 keep the platform's tiles,
+# since the small ones took Metal5 to 59.2%, near its 60% ceiling.
+export DRTX_FILL_RULES = $(DRTX_FLOW)/fill.json

@@ -1,0 +1,9 @@
+run,stage_reached,setup_wns_ns,setup_tns_ns,worst_hold_ns,overflow_edges,drc_markers,design_area_um2,record
+route_01_stock_tree,final GDS without fill or seal,0.403,0.000,-0.997,1,0,2615532,route_01_stock_tree.rst
+route_02_planned_taps,final GDS without fill or seal,0.215,0.000,-1.960,2,0,-,route_02_planned_taps.rst
+route_03_read_clock_on_tap,final GDS without fill or seal,0.263,0.000,-1.784,-,0,-,route_03_read_clock_on_tap.rst
+route_04_global_route_gate,stopped at global route,0.610,0.000,0.101,2,-,-,route_04_global_route_gate.rst
+route_05_eco_shift_hold,ECO on the routed database,0.199,0.000,0.090,0,0,2626674,route_05_eco_shift_hold.rst
+route_06_root_buffer,clock tree,-,-,-,-,-,-,route_06_root_buffer.rst
+route_07_fill_density,final GDS with fill and seal ring,0.648,0.000,0.083,0,0,2625727,route_07_fill_density.rst
+route_08_final,final GDS with fill and seal ring,0.880,0.000,0.076,0,0,2625805,route_08_final.rst
