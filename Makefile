@@ -282,11 +282,15 @@ signoff: final views scan-sim xcheck check-clock-tree check-tm2
 # Models and CI
 # ============================================================================
 
-.PHONY: model ci-flow versions clean
+.PHONY: model ci ci-flow versions clean
 model:
 	@if [ -f model/Makefile ]; then $(MAKE) -C model; else echo "model/Makefile is missing"; exit 1; fi
 
 ci-flow: place equiv
+
+# The test command of every landing
+ci:
+	bash scripts/ci.sh
 
 versions:
 	@$(TOOL_VERSIONS)
