@@ -1,4 +1,6 @@
 run,stage_reached,setup_wns_ns,setup_tns_ns,worst_hold_ns,overflow_edges,drc_markers,design_area_um2,record
+synth_01_filter_length,synthesis,-,-,-,-,-,2482386,synth_01_filter_length.rst
+place_01_mode_timing,clock tree (placement parasitics),0.522,0.000,-1.413,-,-,-,place_01_mode_timing.rst
 route_01_stock_tree,final GDS without fill or seal,0.403,0.000,-0.997,1,0,2615532,route_01_stock_tree.rst
 route_02_planned_taps,final GDS without fill or seal,0.215,0.000,-1.960,2,0,-,route_02_planned_taps.rst
 route_03_read_clock_on_tap,final GDS without fill or seal,0.263,0.000,-1.784,-,0,-,route_03_read_clock_on_tap.rst
