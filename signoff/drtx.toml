@@ -44,6 +44,16 @@ name      = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # ------------------------------------------------------------------------------
+# Decks
+# ------------------------------------------------------------------------------
+
+# The chip has over 10,000 cells, so the release leaves the kit's extra rules
+# out; on this die two of their passes ran for over 100 minutes on one core
+# without finishing.
+[decks]
+extra_rules = false
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
