@@ -40,10 +40,10 @@ two window misses follow.
    Metal1     35-60    30.56      45.94       46.36
    Metal2     35-60    25.96      37.61       49.99
    Metal3     35-60    42.25      53.99       55.19
-   Metal4     35-60    42.75      54.58       48.42
+   Metal4     35-60    42.75      54.58       48.40
    Metal5     35-60    43.72      59.16       49.56
-   TopMetal1  25-70    41.06      44.49       44.49
-   TopMetal2  25-70    33.32      36.44       36.50
+   TopMetal1  25-70    41.06      44.49       44.16
+   TopMetal2  25-70    33.32      36.44       36.18
    ========== ======== ========== =========== ========
 
 .. code-block:: text
@@ -70,5 +70,5 @@ design, which had kept it out of most of the SRAM halos.
 
 Both fills keep 1.1 um off the keep-out, whose box the fill stage writes
 beside the database, and the device fill keeps 1.1 um off every cell
-outline. The final GDS passes every density rule of the kit (17 minutes),
+outline. The final GDS passes every density rule of the kit (20 minutes),
 and no shape but the die's boundary markers lies in the keep-out.

@@ -10,7 +10,7 @@ Route 08: Final Layout
 =====
 
 ``make final`` took the present netlist from the floorplan to the filled and
-sealed GDS in about two minutes with four threads: the planned tree without
+sealed GDS in about three minutes with four threads: the planned tree without
 root buffers, the global route bars, detailed routing, the ECO in all three
 modes, the metal fill of ``flow/fill.json`` and the GDS fill. The sign-off
 layout and timing groups then ran on the final DEF and GDS (``--only
@@ -72,8 +72,31 @@ and line_clk. On a GDS of TopMetal2 bars, it marked exactly the two pairs
 drawn too close: 10 um lines 4 um apart over 200 um, and a 12 um line 3 um
 from a 5 um strap over 120 um.
 
-4 Open
+4 Design rules
+==============
+
+The sign-off DRC ran on the GDS before the last fix (``--only drc``, over
+an hour). The main rules found two faults of the fill outside the core and
+the kit's own pad markers, and the extra rules that had finished by then
+found nothing:
+
+.. code-block:: text
+
+   TM1Fil.c 395   edge-pair: (36.4,1590.497;36.4,1582.503)/(39,1584;39,1589)
+   TM2Fil.c 344   edge-pair: (1382.503,36.4;1390.497,36.4)/(1389,39;1384,39)
+   Pad.fR_M2 567, Pad.fR_M3 to Pad.fR_TM1 77 each, Pad.fR_TM2 104
+
+The TopMetal fill tiles stood 2.6 um from the seal ring's TopMetal, because
+the fill looked for metal only inside the band and the seal ring lies just
+outside it. The fill now reads the metal of the band widened by the fill's
+own spacing, and on the final GDS the TopMetal, TopMetal filler and Metal
+filler rules found nothing. The Pad.fR markers stand at the kit's bond pads
+against their I/O cells, with the same count on the flow's GDS before any
+GDS fill, and sign-off notes them without counting them.
+
+5 Open
 ======
 
-The density, DRC and LVS decks and the rest of sign-off were not part of
-this run.
+Two chunks of the extra rules had not finished on the earlier GDS when this
+record was written, the full DRC was not run again on the final GDS, and
+LVS and the rest of sign-off were not part of this run.
