@@ -1,0 +1,21 @@
+name,figure,value
+drtx,bench_payload_mbps,1625
+drtx,bench_virus_end_ns,80274
+drtx,bench_virus_sram_read_pct,29.9
+drtx,bench_virus_sram_write_pct,25.8
+drtx,bench_virus_start_ns,54674
+drtx,bench_workload_end_ns,211774
+drtx,bench_workload_start_ns,32414
+drtx,cell_area_um2,512466
+drtx,core_area_um2,4.9368e+06
+drtx,die_area_um2,8.79158e+06
+drtx,excepted_endpoints,11174
+drtx,exceptions,32
+drtx,hold_slack_ns,0.076294
+drtx,max_delays_ns,10
+drtx,period_ns,10
+drtx,power_mw,132.089
+drtx,setup_slack_ns,0.880159
+drtx,synth_cells,18385
+drtx,timed_endpoints,47615
+drtx,wire_length_um,2.23558e+06
