@@ -9,3 +9,5 @@ route_05_eco_shift_hold,ECO on the routed database,0.199,0.000,0.090,0,0,2626674
 route_06_root_buffer,clock tree,-,-,-,-,-,-,route_06_root_buffer.rst
 route_07_fill_density,final GDS with fill and seal ring,0.648,0.000,0.083,0,0,2625727,route_07_fill_density.rst
 route_08_final,final GDS with fill and seal ring,0.880,0.000,0.076,0,0,2625805,route_08_final.rst
+signoff_01_full,full sign-off from a clean clone (record missing),0.880,0.000,0.076,0,0,2625805,signoff_01_full.rst
+signoff_02_full,full sign-off: SIGNOFF PASS,0.880,0.000,0.076,0,0,2625805,signoff_02_full.rst
