@@ -97,6 +97,11 @@ GDS fill, and sign-off notes them without counting them.
 5 Open
 ======
 
-Two chunks of the extra rules had not finished on the earlier GDS when this
-record was written, the full DRC was not run again on the final GDS, and
-LVS and the rest of sign-off were not part of this run.
+The full sign-off of this layout (sign-off 02) passed DRC with the main and
+density rules. The kit's extra rules, which sign-off leaves out above 10,000
+cells, were run once on a GDS with the same device fill and found 32,113
+GFil.j markers: the Activ
+and GatPoly fill tiles have pitches of their own, so GatPoly fill ends
+anywhere on Activ fill without the 0.18 um end cap. A fill that lays both
+in one unit clears the rule, but it changes the signed-off GDS and was not
+signed off again, so it is not part of this flow.
