@@ -140,3 +140,9 @@ load_ff = 5000.0
 [[goal]]
 figure = "bench_payload_mbps"
 min    = 1625.0
+
+# Die outline at the frozen RTL: 52% starting utilization of the core less
+# the keep-out gives 2769 x 3175 um
+[[goal]]
+figure = "die_area_um2"
+max    = 8791575.0
