@@ -2,10 +2,11 @@
 # eco.tcl  Last repairs on the routed database in every mode
 # ============================================================================
 
-# The flow times one functional SDC with the test pins left free. Sign-off
-# times func, shift and bist apart, each with its own port constraints, so
-# this stage reads all three modes at the slow and fast corners and repairs
-# what the flow could not see, such as hold from the scan-in pins.
+# The flow times one functional SDC, with test_mode held low. Sign-off
+# times func, shift and bist apart, each with its own case analysis and
+# port constraints, so this stage reads all three modes at the slow and
+# fast corners and repairs what the flow could not see, such as hold from
+# ring_sel and ring_sdi, which the tester drives from 0 ns in shift mode.
 
 set root    [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RESULTS_DIR)

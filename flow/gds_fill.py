@@ -11,12 +11,18 @@ import pya
 
 EDGE_SEAL = (39, 0)
 
-# Activ squares of 4.6 um on a 5.6 um pitch and GatPoly bars of 5 x 1.4 um
-# on a 6 x 2.5 um pitch. The kit's own pattern (3.4 um squares, 10 um bar
-# pitch) left GatPoly at 14.0% of the die, under its 15% limit, and 4 um
-# squares left the 800 um window around the keep-out at 24.9% Activ.
-ACTIV   = {"layer": (1, 22), "tile": (4.6, 4.6, 5.6, 5.6)}
-GATPOLY = {"layer": (5, 22), "tile": (5.0, 1.4, 6.0, 2.5)}
+# Device fill comes in units of 4.8 x 4.2 um on a 5.6 um pitch: an Activ
+# square of 4.2 um crossed by two GatPoly bars of 4.8 x 1.4 um, which
+# overhang it by 0.3 um. GatPoly fill that crosses Activ fill needs 0.18 um
+# of end cap (GFil.j), and two patterns of their own pitch left 32,113 such
+# markers. The unit gives 56% Activ and 43% GatPoly where it fits, against
+# the 35% and 15% that the die needs.
+UNIT = (4.8, 4.2, 5.6, 5.6)
+UNIT_SHAPES = [
+    ((1, 22), (0.3, 0.0, 4.5, 4.2)),
+    ((5, 22), (0.0, 0.3, 4.8, 1.7)),
+    ((5, 22), (0.0, 2.5, 4.8, 3.9)),
+]
 
 # The pad ring cells hold almost no Metal2, which left the 800 um windows
 # at the west edge at 21.7%. Metal2 fill may go over them, clear of their
@@ -110,10 +116,15 @@ def outlines(instances):
 # ============================================================================
 
 device_area = inside_seal - outlines(top.each_inst()).sized(margin) - keepout.sized(margin)
-for fill in (ACTIV, GATPOLY):
-    shapes = tiles(device_area, fill["tile"], dbu)
-    top.shapes(layout.layer(*fill["layer"])).insert(shapes)
-    print(f"Layer {fill['layer']}: {shapes.count()} device fill tiles")
+units = tiles(device_area, UNIT, dbu)
+for layer, (left, bottom, right, top_edge) in UNIT_SHAPES:
+    shapes = pya.Region()
+    for unit in units.each():
+        corner = unit.bbox().p1
+        shapes.insert(pya.Box(corner.x + round(left / dbu), corner.y + round(bottom / dbu),
+                              corner.x + round(right / dbu), corner.y + round(top_edge / dbu)))
+    top.shapes(layout.layer(*layer)).insert(shapes)
+print(f"{units.count()} device fill units")
 
 # ============================================================================
 # Metal fill outside the core
