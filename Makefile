@@ -177,6 +177,28 @@ picture: $(FINAL_DIR)/$(TOP).gds
 	  -rd input=$< -rd top=$(TOP) -rd output=doc/layout.png
 
 # ============================================================================
+# Pin list and static drop maps
+# ============================================================================
+
+# A power and drop run of the sign-off command, drawn as maps. The BIST run
+# takes its own configuration and folders, for example
+# make drop-maps IR_CONFIG=signoff/drtx_bist_power.toml IR_DIR=$(BUILD)/ir_bist DROP_STEM=$(BUILD)/ir_bist/drop
+IR_CONFIG := $(SIGNOFF)
+IR_DIR    := $(BUILD)/ir
+DROP_STEM := doc/drop
+
+.PHONY: pins drop-maps
+pins: $(FINAL_DIR)/$(TOP).gds
+	PINS_DEF=$(FINAL_DIR)/$(TOP).def PINS_OUTPUT=doc/pins.rst $(OPENROAD_EXE) -exit -no_splash scripts/pin_list.tcl
+
+# The maps are drawn from a failing run too, and the run's status is kept
+drop-maps: $(FINAL_DIR)/$(TOP).gds
+	status=0; \
+	signoff run $(IR_CONFIG) --only power,ir -j 4 --out $(IR_DIR) || status=$$?; \
+	python3 scripts/drop_maps.py $(IR_DIR) --stem $(DROP_STEM) --summary $(IR_DIR)/drop_maps.txt || status=1; \
+	exit $$status
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -236,6 +258,38 @@ sim:
 	done
 
 # ============================================================================
+# Directed runs
+# ============================================================================
+
+# Runs too long for design.json, from the same testbench build
+DIRECTED_DIR   := $(BUILD)/directed
+DIRECTED_CASES := tests/cases/directed_runs.txt
+
+.PHONY: directed counter-tb
+directed: counter-tb
+	@mkdir -p $(DIRECTED_DIR)
+	$(call sim_verilate,$(BENCH_TOP),$(DIRECTED_DIR)/obj,$(BENCH_TIMESCALE)) \
+	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) 2>&1 | tee $(DIRECTED_DIR)/build.log
+	scripts/directed_runs.sh $(DIRECTED_DIR)/obj/$(BENCH_TOP) $(DIRECTED_CASES) \
+	  $(DIRECTED_DIR) $(BENCH_PERIOD)
+
+# Discard counters and their status transfer alone
+COUNTER_DIR   := $(BUILD)/counter_tb
+COUNTER_FILES := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 rtl/drtx_clock_gate.sv rtl/drtx_sync.sv rtl/drtx_event_counter.sv \
+                 rtl/drtx_status_transfer.sv tb/drtx_check_pkg.sv tb/drtx_counter_tb.sv
+
+counter-tb:
+	@mkdir -p $(COUNTER_DIR)
+	$(call sim_verilate,drtx_counter_tb,$(COUNTER_DIR)/obj,1ns/1ps) \
+	  $(COUNTER_FILES) 2>&1 | tee $(COUNTER_DIR)/build.log
+	$(COUNTER_DIR)/obj/drtx_counter_tb | tee $(COUNTER_DIR)/run.log
+	if ! grep -qx 'BENCH PASS' $(COUNTER_DIR)/run.log || grep -q 'BENCH FAIL' $(COUNTER_DIR)/run.log; then \
+	  exit 1; \
+	fi
+
+# ============================================================================
 # Scan and four-state checks
 # ============================================================================
 
@@ -275,8 +329,18 @@ equiv: $(PLACE_DIR)/$(TOP).def
 early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
 
-signoff: final views scan-sim xcheck check-clock-tree check-tm2
+signoff: final views scan-sim xcheck check-clock-tree check-tm2 directed pins
 	signoff run $(SIGNOFF)
+
+# The kit's extra rules take hours on one core, so they run apart from
+# make signoff, on the same GDS.
+.PHONY: drc-full-deck bist-power
+drc-full-deck: final
+	signoff run signoff/drtx_full_deck.toml --only drc -j 6 --out $(BUILD)/full_deck
+
+bist-power: final
+	$(MAKE) --no-print-directory drop-maps IR_CONFIG=signoff/drtx_bist_power.toml \
+	  IR_DIR=$(BUILD)/bist_power DROP_STEM=$(BUILD)/bist_power/drop
 
 # ============================================================================
 # Models and CI
