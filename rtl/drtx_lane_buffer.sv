@@ -287,6 +287,7 @@ module drtx_lane_buffer (
 
     drtx_sram u_sram (
       .a_clk       (adc_clk),
+      .a_rst_n     (adc_rst_n),
       .a_men       (a_men[i]),
       .a_wen       (a_men[i]),
       .a_addr      (a_addr),
@@ -299,6 +300,7 @@ module drtx_lane_buffer (
       .a_bist_addr (bist_a_addr),
       .a_bist_din  (bist_a_din),
       .b_clk       (line_clk),
+      .b_rst_n     (line_rst_n),
       .b_men       (b_men[i]),
       .b_ren       (b_men[i]),
       .b_addr      (b_addr),

@@ -5,6 +5,7 @@
 module drtx_sram (
   // Port A
   input  logic        a_clk,
+  input  logic        a_rst_n,
   input  logic        a_men,
   input  logic        a_wen,
   input  logic [9:0]  a_addr,
@@ -19,6 +20,7 @@ module drtx_sram (
 
   // Port B
   input  logic        b_clk,
+  input  logic        b_rst_n,
   input  logic        b_men,
   input  logic        b_ren,
   input  logic [9:0]  b_addr,
@@ -75,18 +77,20 @@ module drtx_sram (
   // ==========================================================================
 
   // The macro allows no access in the cycle before or after a change of
-  // BIST_EN, and no timing arc checks it.
+  // BIST_EN, and no timing arc checks it. A reset of the domain drops
+  // BIST_EN at once and is exempt, because the lane's SRAM contents are
+  // not used again before they are written.
   property quiet_around_bist_change(logic bist_en, logic men, logic bist_men);
     (bist_en != $past(bist_en)) |-> !men && !bist_men && !$past(men) && !$past(bist_men);
   endproperty
 
   a_bist_change_quiet: assert property (
-    @(posedge a_clk)
+    @(posedge a_clk) disable iff (!a_rst_n)
     quiet_around_bist_change(a_bist_en, a_men, a_bist_men)
   );
 
   b_bist_change_quiet: assert property (
-    @(posedge b_clk)
+    @(posedge b_clk) disable iff (!b_rst_n)
     quiet_around_bist_change(b_bist_en, b_men, b_bist_men)
   );
 
