@@ -50,6 +50,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   logic [31:0] stuck_value_a;
   logic [31:0] stuck_value_b;
   logic [31:0] recovery_mask_b;
+  logic [31:0] coupling_mask_b;
   logic [10:0] last_write_b;
 
   // ==========================================================================
@@ -69,6 +70,10 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   // recovery fault: a 0 written through port B does not replace a 1 when the
   // port's previous write went to the next higher address. Only descending
   // elements trigger it, and only the last element reads it back.
+  // B_coupling is an idempotent coupling fault: a port B write that takes a
+  // bit from 1 to 0 at address N sets that bit at address N+1. In March C-
+  // only the descending r1,w0 element leaves it behind, for the final up(r0)
+  // element to read.
   // +sram_lane=N limits a fault to the SRAMs of lane N.
   initial begin
     string fault;
@@ -83,6 +88,7 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
     stuck_value_a   = '0;
     stuck_value_b   = '0;
     recovery_mask_b = '0;
+    coupling_mask_b = '0;
     last_write_b    = '1;
     fault           = "";
     chosen          = 1'b1;
@@ -97,6 +103,8 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
         stuck_mask_b = 32'd1 << FAULT_BIT;
       if (fault == "B_descending")
         recovery_mask_b = 32'd1 << FAULT_BIT;
+      if (fault == "B_coupling")
+        coupling_mask_b = 32'd1 << FAULT_BIT;
     end
   end
 
@@ -155,12 +163,16 @@ module RM_IHPSG13_2P_1024x32_c2_bm_bist (
   always @(posedge clk_b) begin
     logic [31:0] merged;
     logic [31:0] kept;
+    logic [31:0] falling;
     merged = (memory[addr_b] & ~mask_b) | (din_b & mask_b);
     if (men_b && wen_b) begin
       if (last_write_b == {1'b0, addr_b} + 11'd1) begin
         kept   = memory[addr_b] & ~merged & recovery_mask_b;
         merged = merged | kept;
       end
+      falling = memory[addr_b] & ~merged & coupling_mask_b;
+      if (falling != '0 && addr_b != 10'(WORDS - 1))
+        memory[addr_b + 10'd1] <= memory[addr_b + 10'd1] | falling;
       memory[addr_b] <= merged;
       last_write_b   <= {1'b0, addr_b};
       if (ren_b)

@@ -1336,8 +1336,9 @@ module drtx_tb;
   // fixed point of the group, so the hold's group phase follows from the
   // frame word at which it rises. The first pair rises at the last word of
   // a lane 0 frame and at word 100 of a lane 1 frame; the second pair, one
-  // gap later, at the SYNC of a lane 0 frame and at word 215 of a lane 1
-  // frame. The other phases are not run, to keep within the time budget.
+  // gap later, at word 2 of a lane 0 frame (wait_sync returns one edge
+  // after the SYNC, so word 0 asked here lands on word 2) and at word 215
+  // of a lane 1 frame. The other frame parts are held in +test=hold_phase.
   task automatic run_hold();
     realtime released [2];
     int      repeats  [2];
@@ -1385,6 +1386,275 @@ module drtx_tb;
       fail("lane 0 resent no frame after the hold");
     if (u_lane1.frames_repeated == repeats1)
       fail("lane 1 resent no frame after the hold");
+    check_counters(0);
+    check_counters(1);
+    read_flags();
+  endtask
+
+  // ==========================================================================
+  // Run: 150 us holds at chosen phases
+  // ==========================================================================
+
+  // A hold point gives the line edge at which the hold is first seen: wN at
+  // word N of a frame (217 to 220 is the commit wait), pN at N edges before
+  // a predicted SYNC, gN at N adc_clk cycles after the first ADC word of a
+  // group. Points come as comma lists in +hold0= and +hold1=.
+  localparam int  PHASE_HOLDS  = 8;
+  localparam int  DRAIN_GROUPS = 4;
+  localparam byte POINT_WORD   = "w";
+  localparam byte POINT_BEFORE = "p";
+  localparam byte POINT_GROUP  = "g";
+
+  byte     hold_kind    [2][PHASE_HOLDS];
+  int      hold_offset  [2][PHASE_HOLDS];
+  int      hold_total   [2] = '{0, 0};
+  int      hold_seen    [2];
+  int      hold_ended   [2];
+  realtime hold_start   [2];
+  realtime hold_release [2] = '{0.0, 0.0};
+
+  function automatic void parse_hold_points(int lane, string text);
+    int    first;
+    string item;
+    string digits;
+    byte   kind;
+
+    if (text.len() == 0)
+      return;
+    first = 0;
+    for (int index = 0; index <= text.len(); index++) begin
+      if (index < text.len() && text.getc(index) != ",")
+        continue;
+      item  = text.substr(first, index - 1);
+      first = index + 1;
+      if (item.len() < 2) begin
+        fail($sformatf("hold point '%s' of lane %0d is not understood", item, lane));
+        continue;
+      end
+      kind   = item.getc(0);
+      digits = item.substr(1, item.len() - 1);
+      for (int position = 0; position < digits.len(); position++) begin
+        if (digits.getc(position) < "0" || digits.getc(position) > "9")
+          kind = "?";
+      end
+      if (!(kind inside {POINT_WORD, POINT_BEFORE, POINT_GROUP}) ||
+          hold_total[lane] == PHASE_HOLDS) begin
+        fail($sformatf("hold point '%s' of lane %0d is not understood", item, lane));
+        continue;
+      end
+      hold_kind[lane][hold_total[lane]]   = kind;
+      hold_offset[lane][hold_total[lane]] = digits.atoi();
+      hold_total[lane]++;
+    end
+  endfunction
+
+  // One hold of the longest specified length
+  task automatic phase_hold(int lane, byte kind, int offset);
+    int start;
+    int predicted;
+
+    case (kind)
+      POINT_WORD: begin
+        // The first words come too soon after wait_sync returns, so their
+        // frame start is predicted. Later words use the frame in flight if
+        // the word is still ahead.
+        if (offset < 3) begin
+          predict_sync(lane, start);
+        end else begin
+          start = last_sync_edge(lane);
+          if (start < 0 || lane_edge(lane) >= start + offset - 1)
+            wait_sync(lane, start, 4 * group_time());
+        end
+        while (lane_edge(lane) < start + offset - 1)
+          @(negedge line_clk);
+        if (lane_edge(lane) != start + offset - 1)
+          fail($sformatf("lane %0d hold missed word %0d", lane, offset));
+      end
+      POINT_BEFORE: begin
+        predict_sync(lane, predicted);
+        while (lane_edge(lane) < predicted - offset - 1)
+          @(negedge line_clk);
+        if (lane_edge(lane) != predicted - offset - 1)
+          fail($sformatf("lane %0d hold missed %0d edges before the SYNC", lane, offset));
+      end
+      default: begin
+        do
+          @(negedge adc_clk);
+        while (model_words % GROUP_WORDS != (offset + 1) % GROUP_WORDS);
+        wait_quiet(0.0);
+      end
+    endcase
+
+    hold_seen[lane]  = lane_edge(lane) + 1;
+    hold_start[lane] = $realtime;
+    set_hold(lane, 1'b1);
+    while ($realtime + line_period <= hold_start[lane] + HOLD_LIMIT_NS)
+      @(negedge line_clk);
+    set_hold(lane, 1'b0);
+    hold_ended[lane]   = lane_edge(lane);
+    hold_release[lane] = $realtime;
+  endtask
+
+  // Frame word at which a hold was first seen. A SYNC launched while the
+  // hold was already high gives a negative word.
+  function automatic int held_word(int lane, int seen, int ended);
+    int preceding;
+    int following;
+    int count;
+    preceding = -1;
+    following = -1;
+    count     = sync_count(lane);
+    for (int index = 0; index < count; index++) begin
+      int sync_edge;
+      sync_edge = (lane == 0) ? u_lane0.sync_edges[index] : u_lane1.sync_edges[index];
+      if (sync_edge <= seen)
+        preceding = sync_edge;
+      else if (following < 0)
+        following = sync_edge;
+    end
+    if (following >= 0 && following <= ended)
+      return seen - following;
+    return (preceding < 0) ? SLOTS : seen - preceding;
+  endfunction
+
+  // Time from a release to the first frame that waits for its fill
+  function automatic realtime drain_time(int lane, realtime released);
+    int      count;
+    int      spacing;
+    realtime when;
+    count = sync_count(lane);
+    for (int index = 1; index < count; index++) begin
+      when    = (lane == 0) ? u_lane0.sync_times[index - 1] : u_lane1.sync_times[index - 1];
+      spacing = (lane == 0) ? u_lane0.sync_edges[index] - u_lane0.sync_edges[index - 1] :
+                              u_lane1.sync_edges[index] - u_lane1.sync_edges[index - 1];
+      if (when > released && spacing > SYNC_SPACING)
+        return when - released;
+    end
+    return -1.0;
+  endfunction
+
+  function automatic int last_good_seq(int lane);
+    if (lane == 0)
+      return (u_lane0.good_seq.size() == 0) ? -1 :
+             u_lane0.good_seq[u_lane0.good_seq.size() - 1];
+    return (u_lane1.good_seq.size() == 0) ? -1 : u_lane1.good_seq[u_lane1.good_seq.size() - 1];
+  endfunction
+
+  // Resend against the frame word: 217 and 218 may go either way, and a
+  // frame whose SYNC left during the hold is always resent
+  task automatic check_phase_hold(int lane, int round, int repeats, realtime gap);
+    byte     kind;
+    int      word;
+    int      resent;
+    int      group;
+    realtime phase;
+
+    word   = held_word(lane, hold_seen[lane], hold_ended[lane]);
+    resent = ((lane == 0) ? u_lane0.frames_repeated : u_lane1.frames_repeated) - repeats;
+    group  = group_after(hold_start[lane]) - 1;
+    phase  = (hold_start[lane] - group_start_ps(group) / 1000.0) / adc_period;
+    kind   = hold_kind[lane][round];
+    $display("lane %0d hold %0d: word %0d, %0.1f cycles into group %0d, gap %0.3f us, %0d resent",
+             lane, round, word, phase, group, gap / 1000.0, resent);
+    if (kind == POINT_WORD && word != hold_offset[lane][round])
+      fail($sformatf("lane %0d hold %0d fell on word %0d", lane, round, word));
+    if (word <= FRAME_WORDS - 1 && resent == 0)
+      fail($sformatf("lane %0d resent no frame after a hold at word %0d", lane, word));
+    if (word > FRAME_WORDS + 1 && resent != 0)
+      fail($sformatf("lane %0d resent a frame after a hold at word %0d", lane, word));
+  endtask
+
+  // Every group held in the buffer arrives, in order and whole, and the
+  // lane returns to frames that wait for their fill
+  task automatic wait_drained(int lane);
+    realtime deadline;
+    realtime drained;
+    deadline = $realtime + 1.5 * HOLD_GAP_NS;
+    drained  = drain_time(lane, hold_release[lane]);
+    while (drained < 0.0 && $realtime < deadline) begin
+      #(group_time());
+      drained = drain_time(lane, hold_release[lane]);
+    end
+    if (drained < 0.0) begin
+      fail($sformatf("lane %0d frames still back to back %0.0f us after its last hold", lane,
+                     ($realtime - hold_release[lane]) / 1000.0));
+    end else begin
+      $display("FIGURE drain_us_lane%0d %0.1f", lane, drained / 1000.0);
+      wait_good_frames(lane, DRAIN_GROUPS, 2 * DRAIN_GROUPS * group_time());
+      if (last_good_seq(lane) < group_after(hold_release[lane]))
+        fail($sformatf("lane %0d is at group %0d after draining, groups up to %0d were held",
+                       lane, last_good_seq(lane), group_after(hold_release[lane]) - 1));
+    end
+  endtask
+
+  task automatic run_hold_phase();
+    string   points [2];
+    int      setpoint;
+    real     adc_ppm;
+    real     gap_ns;
+    int      rounds;
+    int      repeats  [2];
+    realtime previous [2];
+
+    points   = '{"", ""};
+    setpoint = SETPOINT_MAX;
+    adc_ppm  = 0.0;
+    gap_ns   = HOLD_GAP_NS;
+    void'($value$plusargs("hold0=%s", points[0]));
+    void'($value$plusargs("hold1=%s", points[1]));
+    void'($value$plusargs("setpoint=%d", setpoint));
+    void'($value$plusargs("adc_ppm=%f", adc_ppm));
+    void'($value$plusargs("hold_gap_ns=%f", gap_ns));
+    parse_hold_points(0, points[0]);
+    parse_hold_points(1, points[1]);
+    if (hold_total[0] == 0 && hold_total[1] == 0)
+      fail("no hold points given");
+
+    // ADC clock offset from the first edge
+    set_adc_period(period_ns * (1.0 + adc_ppm * 1.0e-6));
+    $display("holds at set point %0d, adc_clk %0.6f ns, line_clk %0.6f ns, gap %0.1f us",
+             setpoint, adc_period, line_period, gap_ns / 1000.0);
+
+    power_up(RESET_RING_CYCLES * ring_period);
+    start_traffic(setpoint, setpoint);
+    #(6 * group_time());
+    read_flags();
+    steady = 2'b11;
+
+    rounds = (hold_total[0] > hold_total[1]) ? hold_total[0] : hold_total[1];
+    for (int round = 0; round < rounds; round++) begin
+      repeats[0]  = u_lane0.frames_repeated;
+      repeats[1]  = u_lane1.frames_repeated;
+      previous[0] = hold_release[0];
+      previous[1] = hold_release[1];
+      fork
+        if (round < hold_total[0]) begin
+          if (round > 0)
+            #(previous[0] + gap_ns - $realtime);
+          phase_hold(0, hold_kind[0][round], hold_offset[0][round]);
+        end
+        if (round < hold_total[1]) begin
+          if (round > 0)
+            #(previous[1] + gap_ns - $realtime);
+          phase_hold(1, hold_kind[1][round], hold_offset[1][round]);
+        end
+      join
+      wait_good_frames(0, 2, 4 * group_time());
+      wait_good_frames(1, 2, 4 * group_time());
+      for (int lane = 0; lane < 2; lane++) begin
+        if (round < hold_total[lane])
+          check_phase_hold(lane, round, repeats[lane],
+                           (round > 0) ? hold_start[lane] - previous[lane] : 0.0);
+      end
+      check_counters(0);
+      check_counters(1);
+      read_flags();
+    end
+
+    for (int lane = 0; lane < 2; lane++) begin
+      if (hold_total[lane] > 0)
+        wait_drained(lane);
+    end
     check_counters(0);
     check_counters(1);
     read_flags();
@@ -1829,6 +2099,39 @@ module drtx_tb;
     $display("%0d back-to-back BIST_STATUS reads at the end of the run", polls);
   endtask
 
+  // ==========================================================================
+  // Power window
+  // ==========================================================================
+
+  localparam int LANE_MARCH_CYCLES   = MARCH_CYCLES / 2;
+  localparam int POWER_WINDOW_CYCLES = 2560;
+  localparam real POWER_WINDOW_NS    = 20000.0;
+
+  // Engine A's march of lane 0 is the first march of a run. Only the flush
+  // and start handshakes come before it, and the bench bounds them by the
+  // specification's allowance of BIST_RING_CYCLES ring_clk periods. The
+  // march takes LANE_MARCH_CYCLES adc_clk cycles, so it cannot end sooner
+  // than that after the request. The window opens when the allowance has
+  // run out and closes POWER_WINDOW_CYCLES adc_clk periods later.
+  function automatic realtime march_window_open(realtime requested);
+    return requested + BIST_RING_CYCLES * ring_period;
+  endfunction
+
+  function automatic void report_march_window(realtime requested);
+    realtime open;
+    realtime close;
+    open  = march_window_open(requested);
+    close = open + POWER_WINDOW_CYCLES * adc_period;
+    if (close > requested + LANE_MARCH_CYCLES * adc_period)
+      fail($sformatf("power window ends %0.0f ns after the request, after the march may end",
+                     close - requested));
+    if (close - open < POWER_WINDOW_NS)
+      fail($sformatf("power window is %0.0f ns long, shorter than %0.0f ns", close - open,
+                     POWER_WINDOW_NS));
+    $display("FIGURE bist_march_start_ns %0d", longint'($ceil(open)));
+    $display("FIGURE bist_march_end_ns %0d", longint'($floor(close)));
+  endfunction
+
   task automatic run_bist();
     string       fault;
     int          fault_lane;
@@ -1881,12 +2184,14 @@ module drtx_tb;
     reg_read(REG_BIST_STATUS, status, executed);
     if (status !== 16'(1 << BIST_BUSY))
       fail($sformatf("BIST_STATUS after the request is 0x%04h, expected busy alone", status));
+    if (fault == "")
+      report_march_window(requested);
 
     // A port fault fails its engine on each lane that has it
     expected = 16'((1 << BIST_DONE) | (1 << BIST_PASS));
     if (fault == "A")
       expected = 16'((1 << BIST_DONE) | (lanes[0] << BIST_FAIL_A0) | (lanes[1] << BIST_FAIL_A1));
-    if (fault == "B" || fault == "B_descending")
+    if (fault == "B" || fault == "B_descending" || fault == "B_coupling")
       expected = 16'((1 << BIST_DONE) | (lanes[0] << BIST_FAIL_B0) | (lanes[1] << BIST_FAIL_B1));
 
     if (fault == "") begin
@@ -1924,6 +2229,120 @@ module drtx_tb;
       check_counters(1);
     end
     read_flags();
+  endtask
+
+  // ==========================================================================
+  // Run: data-path reset during BIST
+  // ==========================================================================
+
+  localparam realtime BIST_POLL_NS = 10000.0;
+
+  // Accepted request, with the edge count restarted at its execution
+  task automatic bist_accept(output realtime requested);
+    logic [15:0] status;
+    realtime     executed;
+    fork
+      begin
+        @(ring_executed);
+        bist_adc_edges    = 0;
+        bist_line_edges   = 0;
+        bist_engine_edges = 0;
+        bist_shortest     = LATER;
+        bist_longest      = LATER;
+        bist_counting     = 1'b1;
+      end
+      bist_request(requested);
+    join
+    u_lane0.flush_now();
+    u_lane1.flush_now();
+    flag_event(FLAG_BUFFER0, requested, requested + 2000.0, 1'b1);
+    flag_event(FLAG_BUFFER1, requested, requested + 2000.0, 1'b1);
+    reg_read(REG_BIST_STATUS, status, executed);
+    if (status !== 16'(1 << BIST_BUSY))
+      fail($sformatf("BIST_STATUS after the request is 0x%04h, expected busy alone", status));
+  endtask
+
+  // +reset_side=adc resets the ADC domain in the middle of the power window,
+  // inside engine A's march of lane 0. +reset_side=line resets the line
+  // domain inside engine B's march of lane 1, which starts within the
+  // handshake allowance after MARCH_CYCLES adc_clk and LANE_MARCH_CYCLES
+  // line_clk cycles and cannot end before MARCH_CYCLES of each.
+  task automatic run_bist_reset();
+    string       side;
+    bit          adc;
+    logic [15:0] status;
+    realtime     requested;
+    realtime     executed;
+    realtime     strike;
+    realtime     deadline;
+    realtime     busy_until;
+    int          syncs [2];
+
+    side = "adc";
+    void'($value$plusargs("reset_side=%s", side));
+    if (side != "adc" && side != "line") begin
+      fail($sformatf("unknown reset side %s", side));
+      return;
+    end
+    adc = (side == "adc");
+    power_up(RESET_RING_CYCLES * ring_period);
+    syncs = '{sync_count(0), sync_count(1)};
+
+    // Disturbed run
+    bist_accept(requested);
+    if (adc)
+      strike = march_window_open(requested) + POWER_WINDOW_CYCLES / 2 * adc_period;
+    else
+      strike = requested + MARCH_CYCLES * adc_period +
+               (MARCH_CYCLES - LANE_MARCH_CYCLES / 2) * line_period +
+               BIST_RING_CYCLES * ring_period;
+    #(strike - $realtime);
+    pulse_resets(adc, !adc, 1'b0, RESET_RING_CYCLES * ring_period);
+    reg_read(REG_STATUS, status, executed);
+    if (status !== 16'h0003)
+      fail($sformatf("STATUS %0.0f ns after the %s reset is 0x%04h, expected 0x0003",
+                     executed - (adc ? adc_release_time : line_release_time), side, status));
+
+    // Busy clears within the run's bound, with done set
+    deadline = requested + BIST_DATA_CYCLES * (adc_period + line_period) +
+               BIST_RING_CYCLES * ring_period;
+    status   = 16'(1 << BIST_BUSY);
+    executed = requested;
+    while (status[BIST_BUSY] && executed <= deadline) begin
+      #(BIST_POLL_NS);
+      reg_read(REG_BIST_STATUS, status, executed);
+    end
+    bist_counting = 1'b0;
+    if (status[BIST_BUSY])
+      fail($sformatf("BIST still busy %0.0f ns after a request that a %s reset disturbed",
+                     executed - requested, side));
+    else if (!status[BIST_DONE] || status[BIST_REFUSED])
+      fail($sformatf("BIST_STATUS 0x%04h after the disturbed run, expected done", status));
+    $display("%s reset %0.1f us after the request, BIST_STATUS 0x%04h %0.1f us after it", side,
+             (strike - requested) / 1000.0, status, (executed - requested) / 1000.0);
+
+    // Run requested again
+    bist_accept(requested);
+    bist_wait_done(requested, 1'b0, status, busy_until);
+    if (status !== 16'((1 << BIST_DONE) | (1 << BIST_PASS)))
+      fail($sformatf("BIST_STATUS of the repeated run is 0x%04h, expected 0x0006", status));
+    for (int lane = 0; lane < 2; lane++) begin
+      if (sync_count(lane) != syncs[lane])
+        fail($sformatf("lane %0d sent %0d frames with both lanes disabled", lane,
+                       sync_count(lane) - syncs[lane]));
+    end
+
+    // Traffic after the lanes are enabled
+    gaps_allowed = 2'b11;
+    reg_write(REG_LANE_EN, 16'h0003, 16'h0003);
+    wait_fresh(0, 6 * group_time());
+    wait_fresh(1, 6 * group_time());
+    wait_good_frames(0, 3, 6 * group_time());
+    wait_good_frames(1, 3, 6 * group_time());
+    gaps_allowed = 2'b00;
+    read_flags();
+    check_counters(0);
+    check_counters(1);
   endtask
 
   // ==========================================================================
@@ -2046,11 +2465,13 @@ module drtx_tb;
         watchdog_ns = 2000000.0;
       end
       "hold":       watchdog_ns = 2000000.0;
+      "hold_phase": watchdog_ns = 12000000.0;
       "hold_short": begin
         line_ppm    = 200.0;
         watchdog_ns = 1500000.0;
       end
       "registers":  watchdog_ns = 1200000.0;
+      "bist_reset": begin line_ppm = -100.0; watchdog_ns = 2000000.0; end
       "bist": begin
         line_ppm    = 100.0;
         watchdog_ns = 1500000.0;
@@ -2058,6 +2479,7 @@ module drtx_tb;
       default: ;
     endcase
 
+    void'($value$plusargs("line_ppm=%f", line_ppm));
     adc_period       = period_ns;
     line_period      = period_ns * (1.0 + line_ppm * 1.0e-6);
     ring_period      = 4.0 * period_ns * (1.0 + ring_ppm * 1.0e-6);
@@ -2082,8 +2504,10 @@ module drtx_tb;
       "reset_min":  run_reset_min();
       "hold":       run_hold();
       "hold_short": run_hold_short();
+      "hold_phase": run_hold_phase();
       "registers":  run_registers();
       "bist":       run_bist();
+      "bist_reset": run_bist_reset();
       "golden":     run_golden();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
