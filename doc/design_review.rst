@@ -26,12 +26,12 @@ as the sign-off command reports them.
      - One start ran both BIST engines on the same SRAMs, so port A wrote an address two cycles before port B read it and good silicon failed March C-
      - serious
      - Engines run one after the other, one lane at a time; start only with both lanes disabled; quiet cycles around BIST_EN
-     - ``+test=bist`` (10.000 and 10.001 ns); a stuck bit on port A of lane 1 and a write fault on port B of lane 0; SRAM wrapper assertion
+     - ``+test=bist`` (10.000 and 10.001 ns); a stuck bit on port A of lane 1, a write fault on port B of lane 0 and a coupling fault on port B of lane 1 that only the March C- element order finds; SRAM wrapper assertion
    * - 2
      - A 3 µs hold lead made the buffer absorb 153 µs, and a set point of 160 lost a group
      - serious
      - A hold acts at once; the frame in progress is abandoned and resent; set point 66 to 88, derived in the Design Specification, section 3.4
-     - ``+test=hold`` at set point 88
+     - ``+test=hold`` at set point 88; directed ``+test=hold_phase`` runs with 150 µs holds in every part of a frame (SYNC, header, payload, check words, commit wait, IDLE) and at group boundaries, at set points 88 and 66
    * - 3
      - A line reset alone restarted the write side in mid-group, so every later frame was shifted and still passed its CRC
      - serious
@@ -66,7 +66,7 @@ as the sign-off command reports them.
      - At-speed BIST on every macro drew four times the virus's SRAM power
      - minor
      - One engine and one lane at a time
-     - Not yet run: a bist-mode power and drop run
+     - Sign-off power and ir in bist mode over ``+test=bist``'s window inside engine A's march of lane 0 (``make bist-power``)
    * - 10
      - Utilization was defined two ways
      - minor
@@ -76,22 +76,22 @@ as the sign-off command reports them.
      - A discard on one lane misaligned the lanes' sequence numbers
      - serious
      - The sequence number counts group periods for both lanes and advances for a discarded group
-     - ``+test=hold_short`` (hold on lane 1 alone)
+     - ``+test=hold_short``; directed ``+test=hold_phase`` with 150 µs holds one to four edges before a SYNC and at the SYNC (hold on lane 1 alone)
    * - 12
      - A flag event between a read and its clear was lost, and a counter read as two halves could tear
      - serious
      - Flags are events held in the ring domain until read; a low-half read latches the high half
-     - ``+test=registers`` (event swept across a FLAGS read); a read across a carry of the low half needs 65,536 events and is not run
+     - ``+test=registers`` (event swept across a FLAGS read); counter testbench (``make counter-tb``) with a read at every ring edge across the carry from 0x0000FFFF to 0x00010000 at 72 offsets and 8 sub-cycle phases, and across the 32-bit wrap
    * - 13
      - A BIST start during traffic sent March data in frames with a valid CRC
      - serious
      - A start is refused while a lane is enabled; the buffers restart empty after a run
-     - ``+test=bist``
+     - ``+test=bist``; ``+test=bist_reset`` (no frame while the lanes stay disabled through a run that a data-path reset disturbs and through its repeat)
    * - 14
      - The hold budget had under 1 µs of margin at a set point of 96
      - minor
-     - Set point range 66 to 88; release latency and the 1.0 ms gap between holds are stated
-     - ``+test=hold`` (second hold after the stated gap)
+     - Set point range 66 to 88; release latency, the 1.0 ms gap between holds and the clock tolerance of ±500 ppm are stated
+     - ``+test=hold`` (second hold after the stated gap); directed ``+test=hold_phase`` with two holds at frame word 218 at the 1.0 ms gap, with the clocks 1,000 ppm apart and at the derived limit of 3,825 ppm
    * - 15
      - Data format, decimator guard bits, I delay, SRAM pin ties and hold, ring_clk during ring_sel low were unstated
      - minor
@@ -101,7 +101,7 @@ as the sign-off command reports them.
      - A frame ending as a hold began was committed although the receiver never got its CRC
      - serious
      - A frame is committed four cycles after its last word only if the hold stayed low; otherwise it is resent with the repeat flag
-     - ``+test=hold`` and ``+test=hold_short`` (hold in the last words of a frame)
+     - ``+test=hold`` and ``+test=hold_short`` (hold in the last words of a frame); directed ``+test=hold_phase`` with 150 µs holds at words 212 to 221
    * - R2
      - The committed pointer jumped 66 words, so its Gray code changed four bits and a partial sample discarded a group
      - serious
@@ -111,9 +111,23 @@ as the sign-off command reports them.
      - After BIST a lane sent overwritten buffer contents with a valid CRC
      - serious
      - A run holds both buffers empty on both sides and they restart as after a reset
-     - ``+test=bist``
+     - ``+test=bist``; ``+test=bist_reset`` (traffic after a run disturbed by an ADC or a line reset and then repeated)
    * - R4
      - After a short hold the resent SYNC fell inside the receiver's count of the abandoned frame
      - serious
      - IDLE for at least 221 words after an abandoned frame's SYNC
      - ``+test=hold_short``
+   * - T1
+     - Found by a directed run: a reset of a data-path domain during a march drops BIST_EN in the cycle after an access, which the macro's rule of quiet cycles forbids
+     - minor
+     - No change to the logic: the run is void and the lane's SRAM contents are not read before they are written again. The Interface Specification (Table 9) states it, and the wrapper's assertion is disabled while its domain is in reset
+     - ``+test=bist_reset +reset_side=adc`` and ``+reset_side=line``
+
+Two mutants of the sign-off draw survive. One of engine B (the element count
+written when the last element ends) changes a register only in states that
+read nothing, and ``make mutant-proof MUTANT=element_last`` proves the
+mutated engine equal to the original from reset. The sign-off command's own
+proof of it stops undecided, so it still counts as a survivor there. One of
+engine A (the settle count held in IDLE and MARCH) lengthens each march by
+six adc_clk cycles, which lies inside the bounds of the Interface
+Specification, section 8, so no test of specified behaviour can catch it.

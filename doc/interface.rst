@@ -54,8 +54,10 @@ IOVSS pads. Their places are given in the plan.
 ----------
 
 The three clock inputs are asynchronous to each other. adc_clk and line_clk
-run at up to 100 MHz and ring_clk at up to 25 MHz. Any clock may run slower,
-and may change its period from one edge to the next. Bounds given in ring_clk
+run at up to 100 MHz, each with a tolerance of ±500 ppm, and ring_clk at up to
+25 MHz. Any clock may run slower, although the hold guarantee of section 6.4
+assumes both data clocks within their tolerance. Any clock may change its
+period from one edge to the next. Bounds given in ring_clk
 periods assume that adc_clk and line_clk run at least four times as fast as
 ring_clk. lane0_clk and lane1_clk are
 line_clk, forwarded through output pads. Lane words change after the rising
@@ -293,8 +295,10 @@ previous SYNC word, whichever is later, provided that the fill allows it.
 A hold may last up to 150 µs. At every set point from 66 to 88 words, a hold
 of 150 µs or less discards no group, provided that the previous hold ended at
 least 1.0 ms earlier and the line clock is at most 1,000 ppm slower than the
-ADC clock. A slower line clock drains the buffer more slowly after a hold and
-lengthens the gap that the second hold needs. The plan derives these bounds.
+ADC clock, which holds with both clocks within their tolerance (section 2.1).
+A slower line clock drains the buffer more slowly after a hold and lengthens
+the gap that the second hold needs. The Design Specification, section 3.4,
+derives these bounds.
 
 7 Register ring
 ===============
@@ -459,7 +463,9 @@ resource.
    Reset of a data-path domain during a transfer     The transfer is repeated after that domain leaves reset.
    Command with a wrong check                        Ignored; response bit 31 set.
    Reset of a data-path domain during a BIST run     The run's pass and fail bits are not valid, and the run
-                                                     must be requested again.
+                                                     must be requested again. The engine of that domain stops
+                                                     at once, so the SRAMs under test are left with undefined
+                                                     contents, which no later read uses before a write.
    Hold that rises as a frame ends                   The frame is sent again unless the hold was seen after the
                                                      commit (section 6.4).
    ================================================= ===========================================================

@@ -120,10 +120,50 @@ the committed-group count (four ADC cycles) and for clock offsets. The
 register is clamped to 66..88 words, which keeps 21 words (0.8 µs) of margin
 on top of this bound.
 
-After a hold the buffer drains by 256/221 - 1 = 0.158 groups per group period.
-From 62 groups back to the set point takes up to 60 / 0.158 x 2.56 µs =
-0.97 ms. The interface specification therefore guarantees the 150 µs only for
-a hold that begins at least 1.0 ms after the previous one ended.
+After a hold the buffer drains while frames leave back to back. With line
+clock period T_L and ADC clock period T_A, a frame leaves every 221 T_L and a
+group arrives every 256 T_A, so the buffer loses
+
+.. code-block:: text
+
+   drain = 1 / (221 T_L) - 1 / (256 T_A)      groups per unit time
+
+which is 256/221 - 1 = 0.158 groups per group period at nominal clocks. A full
+buffer holds 62 groups and a buffer at the set point two, so 60 groups must
+drain. The first commit comes at most 227 line cycles after the release
+(section 3.5) and reaches the write side four ADC cycles later, so a second
+hold is safe after
+
+.. code-block:: text
+
+   gap = 227 T_L + 4 T_A + 60 / drain
+
+With the line clock slower than the ADC clock by r, T_L = T_A (1 + r), and
+with T_A = 10 ns, Table 2a gives the gap.
+
+.. table:: Table 2a. Gap between holds against clock offset
+
+   ============== ================================= ==========
+   r (ppm)        Drain (groups per group period)   Gap (µs)
+   ============== ================================= ==========
+   0              0.1584                            972.2
+   1,000          0.1572                            979.3
+   3,825          0.1540                            1,000.0
+   ============== ================================= ==========
+
+A gap of 1.0 ms therefore holds while the line clock is at most 3,825 ppm
+slower than the ADC clock. A faster ADC clock also starts more groups during
+the hold itself. The set point bound above leaves 0.8 µs of the 152.27 µs
+window, and an ADC clock faster by b takes 152.27 µs x b of it, so the hold
+alone allows b up to about 5,200 ppm and the drain sets the tighter limit.
+
+adc_clk and line_clk are each specified at 100 MHz ±500 ppm, so the line clock
+is at most 1,000 ppm slower than the ADC clock. The gap then needs 979.3 µs,
+20.7 µs less than 1.0 ms, and the hold uses 0.08 µs of its 0.8 µs margin. The
+Interface Specification therefore guarantees the 150 µs for a hold that
+begins at least 1.0 ms after the previous one ended, with both clocks within
+their tolerance. Timing is signed off at a 10.000 ns period with at least
+0.88 ns of setup slack, which covers the 5 ps shorter period at +500 ppm.
 
 3.5 Release latency
 -------------------
