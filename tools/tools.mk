@@ -13,6 +13,13 @@ OPENROAD_EXE := /usr/local/bin/laypnr
 SIM_EXE      := poppy
 EQUIV_EXE    := eqcheck
 
+# The hand-off views and timing reports use the open extractor and timer of
+# the sign-off command. The router's extractor gave the chip 7.5% more
+# capacitance, and its timer read an SRAM read path 15 ps slower on the same
+# parasitics.
+TIMING_EXE   := openroad -no_splash -threads 4
+STA_EXE      := sta -no_splash -threads 4
+
 TOOL_VERSIONS = $(SYNTH_EXE) --version; $(OPENROAD_EXE) -version; \
                 $(SIM_EXE) --version; $(EQUIV_EXE) --version
 
@@ -56,3 +63,16 @@ equiv_pad_library = sed '/pad_cell *: *true/d' \
 
 # Run from the job's own folder: $(call equiv_run,JOB)
 equiv_run = $(EQUIV_EXE) --config $(1)
+
+# ============================================================================
+# Mutant proofs
+# ============================================================================
+
+MUTANT_JOB := tools/mutant_job.yaml
+MUTANT_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# Word-level reference of a block: $(call synth_reference,TOP,OUT,FILES)
+synth_reference = $(SYNTH_EXE) ref --top $(1) --lib $(MUTANT_LIB) --ignore-assertions -o $(2) $(3)
+
+# Block synthesis without constraints: $(call synth_block,TOP,OUT,FILES)
+synth_block = $(SYNTH_EXE) --top $(1) --lib $(MUTANT_LIB) --threads 4 --same-polarity -o $(2) $(3)
