@@ -202,27 +202,77 @@ drop-maps: $(FINAL_DIR)/$(TOP).gds
 # Hand-off views
 # ============================================================================
 
-# Timing views are written one corner a session, from an SDC without the
-# driving cells, which name the slow library.
 VIEW_CORNERS := slow typ fast
+VIEW_MODES   := func shift bist
+VIEW_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
+VIEW_LIB     := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
+VIEW_SCRIPTS := scripts/chip_views.tcl scripts/write_views.tcl
 
-$(VIEW_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).gds
+# Netlist and parasitics come from one session on the final layout, so
+# that their names agree
+$(VIEW_DIR)/$(TOP).v $(VIEW_SPEF) &: $(FINAL_DIR)/$(TOP).gds $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEW_DIR)
+	VIEW_ROOT=$(CURDIR) VIEW_OUT=$(VIEW_DIR) VIEW_TOP=$(TOP) VIEW_DEF=$(FINAL_DIR)/$(TOP).def \
+	  $(TIMING_EXE) -exit scripts/write_views.tcl > $(VIEW_DIR)/write_views.log 2>&1 \
+	  || { tail -n 20 $(VIEW_DIR)/write_views.log; exit 1; }
+
+$(VIEW_DIR)/$(TOP)_%.sdc: constraints/drtx_%.sdc $(VIEW_DIR)/$(TOP).v scripts/write_mode_sdc.tcl
+	VIEW_ROOT=$(CURDIR) VIEW_MODE=$* VIEW_TOP=$(TOP) VIEW_NETLIST=$(VIEW_DIR)/$(TOP).v VIEW_SDC=$@ \
+	  $(STA_EXE) -exit scripts/write_mode_sdc.tcl > $(VIEW_DIR)/write_$*_sdc.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(VIEW_DIR)/write_$*_sdc.log; exit 1; }
+
+# Timing views are written one corner a session, from an SDC without the
+# driving cells, which name the slow library. With several corners loaded,
+# the fast view would get the slow clock-to-output. Each corner is timed
+# on its own parasitics.
+$(VIEW_LIB) $(VIEW_DIR)/$(TOP).lef &: $(FINAL_DIR)/$(TOP).gds $(VIEW_SPEF)
 	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_views.odb
-	cp $(ORFS_RESULTS)/6_final.spef $(ORFS_RESULTS)/6_views.spef
 	grep -v '^set_driving_cell' $(ORFS_RESULTS)/6_final.sdc > $(ORFS_RESULTS)/6_views.sdc
 	for corner in $(VIEW_CORNERS); do \
+	  cp $(VIEW_DIR)/$(TOP)_$$corner.spef $(ORFS_RESULTS)/6_views.spef; \
 	  $(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner; \
 	  cp $(ORFS_RESULTS)/$(TOP)_$$corner.lib $(VIEW_DIR)/$(TOP)_$$corner.lib; \
 	done
-	cp $(FINAL_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).gds
-	cp $(ORFS_RESULTS)/6_final.v $(VIEW_DIR)/$(TOP).v
-	cp $(ORFS_RESULTS)/6_final.spef $(VIEW_DIR)/$(TOP).spef
-	cp $(ORFS_RESULTS)/6_final.sdc $(VIEW_DIR)/$(TOP).sdc
-	cp $(ORFS_RESULTS)/$(TOP).lef $@
+	cp $(ORFS_RESULTS)/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
 
+$(VIEW_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v \
+              $(VIEW_LIB) $(VIEW_SPEF) $(VIEW_SDC)
+
+# Each view is read back by the tool a user reads it with
 .PHONY: views
-views: $(VIEW_DIR)/$(TOP).lef
+views: $(VIEW_FILES)
+	STA="$(STA_EXE)" ROUTER="$(OPENROAD_EXE)" scripts/read_views.sh $(VIEW_DIR) $(TOP) \
+	  $(FINAL_DIR)/$(TOP).def $(VIEW_DIR)/read_back
+
+# ============================================================================
+# Timing reports
+# ============================================================================
+
+REPORT_DIR       := $(BUILD)/reports
+REPORT_SUMMARIES := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORT_DIR)/$(mode)_$(corner)/summary.rpt))
+
+# One session for each mode and corner, on the parasitics of the views
+$(REPORT_DIR)/%/summary.rpt: $(VIEW_SPEF) scripts/timing_reports.tcl scripts/chip_views.tcl $(wildcard constraints/*.sdc)
+	@rm -f $@
+	@mkdir -p $(@D)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	REPORT_ROOT=$(CURDIR) REPORT_MODE=$$mode REPORT_CORNER=$$corner REPORT_OUT=$(@D) \
+	  REPORT_DEF=$(FINAL_DIR)/$(TOP).def REPORT_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef \
+	  $(TIMING_EXE) -exit scripts/timing_reports.tcl > $(@D)/session.log 2>&1 \
+	  || { tail -n 20 $(@D)/session.log; exit 1; }
+	@test -s $@
+
+# Three sessions go side by side. The worst slacks must agree with the
+# recorded sign-off figures, and the excerpts go into the documents.
+.PHONY: reports
+reports: $(VIEW_SPEF)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 3 $(REPORT_SUMMARIES)
+	python3 scripts/timing_excerpts.py $(REPORT_DIR) runs/signoff.csv doc/timing_excerpts.rst
 
 # ============================================================================
 # Simulation
@@ -322,6 +372,28 @@ equiv: $(PLACE_DIR)/$(TOP).def
 	cd $$(realpath $(EQUIV_DIR)) && time $(call equiv_run,job.yaml) 2>&1 | tee equiv.log
 
 # ============================================================================
+# Mutant proof
+# ============================================================================
+
+# A sign-off mutant of the BIST engine, applied to a copy at the source, is
+# proved equal to the engine from reset: make mutant-proof MUTANT=element_last
+MUTANT     ?= element_last
+MUTANT_DIR := $(BUILD)/mutant_proof/$(MUTANT)
+ENGINE_RTL := rtl/drtx_sync.sv rtl/drtx_clock_gate.sv
+
+.PHONY: mutant-proof
+mutant-proof:
+	rm -rf $(MUTANT_DIR)
+	mkdir -p $(MUTANT_DIR)/in
+	tclsh scripts/mutant_bist_engine.tcl $(MUTANT) $(MUTANT_DIR)
+	$(call synth_reference,mutant_golden,$(MUTANT_DIR)/in/ref.v,$(ENGINE_RTL) \
+	  rtl/drtx_bist_engine.sv $(MUTANT_DIR)/mutant_golden.sv) 2>&1 | tee $(MUTANT_DIR)/reference.log
+	$(call synth_block,mutant_candidate,$(MUTANT_DIR)/in/net.v,$(ENGINE_RTL) \
+	  $(MUTANT_DIR)/mutant_engine.sv $(MUTANT_DIR)/mutant_candidate.sv) 2>&1 | tee $(MUTANT_DIR)/synth.log
+	sed -e 's|@KIT_REF@|$(KIT_REF)|g' $(MUTANT_JOB) > $(MUTANT_DIR)/job.yaml
+	cd $$(realpath $(MUTANT_DIR)) && $(call equiv_run,job.yaml) 2>&1 | tee equiv.log
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
@@ -329,7 +401,7 @@ equiv: $(PLACE_DIR)/$(TOP).def
 early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
 
-signoff: final views scan-sim xcheck check-clock-tree check-tm2 directed pins
+signoff: final views reports scan-sim xcheck check-clock-tree check-tm2 directed pins
 	signoff run $(SIGNOFF)
 
 # The kit's extra rules take hours on one core, so they run apart from
@@ -340,7 +412,7 @@ drc-full-deck: final
 
 bist-power: final
 	$(MAKE) --no-print-directory drop-maps IR_CONFIG=signoff/drtx_bist_power.toml \
-	  IR_DIR=$(BUILD)/bist_power DROP_STEM=$(BUILD)/bist_power/drop
+	  IR_DIR=$(BUILD)/bist_power DROP_STEM=doc/drop_bist
 
 # ============================================================================
 # Models and CI
