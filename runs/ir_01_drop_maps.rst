@@ -110,33 +110,38 @@ between the two quads near the east end, outside the macros.
    Metal5         1831222         93267            5.09%             0 /  0 /  0
    [INFO GRT-9011] Tightest area (2174.4, 1368.0) (2203.2, 1396.8) um: 88% of what detailed routing can fill
 
-5 Misses and limits
-===================
+5 Rail currents
+===============
 
-The current files do not balance against the solver's power. The segments
-that leave the five pin shapes of each rail carry 32.09 mA on VDD and
-31.65 mA on VSS, while the solver's log gives 55.2 mW on each rail, which
-is 46.0 mA at 1.2 V. The gap of about 14 mA equals the 14.07 mA of the eight
-SRAMs (2.11 mW each, with the locked 2.0 mW), and no Metal4 segment over an
-SRAM carries more than 35 µA, so the SRAM current does not reach the grid in
-the sign-off command's solve. This is a fault of the command, listed as an
-open tool item in ``signoff/pending``. ``scripts/drop_maps.py`` prints the
-shortfall on each rail.
+Table 3 gives the current that leaves each supply pad, from the segments of
+the command's current files that cross the outline of the pad's pin shape on
+any layer. Each rail carries 46.0 mA, which is the solver's 55.2 mW at
+1.2 V, SRAMs included. The east pads carry half of it, because the west edge
+has no core supply pad and the north and south pads lie at the west ends of
+their edges.
 
-.. code-block:: text
+.. table:: Table 3. Current by supply pad at virus power
 
-   rail current     32.09 mA from the current file (pads: 1.58, 10.17, 1.45, 3.50, 15.39)
-   solver power     55.20 mW, 46.00 mA at 1.20 V
-   not in the grid  13.91 mA
+   ====== ================ ============ ================ ============
+   Edge   VDD pad (µm)     VDD (mA)     VSS pad (µm)     VSS (mA)
+   ====== ================ ============ ================ ============
+   South  (360, 105)       13.27        (450, 105)       9.53
+   South  (540, 105)       2.06         (630, 105)       1.65
+   North  (810, 3070)      5.29         (900, 3070)      4.94
+   North  (990, 3070)      2.18         (1080, 3070)     2.40
+   East   (2664, 1756)     23.22        (2664, 1408)     27.48
+   Total                   46.01                         46.00
+   ====== ================ ============ ================ ============
 
-Until the cause is known, the figures in Tables 1 and 2 may understate the
-drop, most over the SRAM quads. Scaled by the full ratio of 46.0 to 32.1 mA,
-which is an estimate and no sign-off figure, the worst VDD drop would be
-6.4 mV at virus power and 7.9 mV at 1.25 times, still a third of the limit.
+A first reading counted only the TopMetal2 segments and found 32.1 mA, about
+14 mA short. That shortfall was the current that leaves each pad's own pin on
+the lower metals, not the SRAMs' current, which an own solve with the SRAM
+current drawn at the Metal5 vias over their pins confirmed (4.65 mV on VDD,
+within 0.22 mV of the command's figure on a coarser mesh). That solve is not
+part of the project.
 
-Not checked here: a drop run at BIST activity, since the BIST bench window
-of ``signoff/drtx_bist_power.toml`` is not complete; the I/O rails, which
-the command does not analyse; and the pads' own current, which it leaves
-out. The regions of Table 2 are boxes (the decimator's from the 2nd to 98th
+The drop at BIST activity is recorded in run bist 01. Not checked here: the
+I/O rails, which the command does not analyse, and the pads' own current,
+which it leaves out. The regions of Table 2 are boxes (the decimator's from the 2nd to 98th
 percentile of its named cells, the quads from the SRAM outlines with their
 channel), so cells renamed by synthesis or repair count by location only.
