@@ -401,7 +401,7 @@ mutant-proof:
 early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
 
-signoff: final views reports scan-sim xcheck check-clock-tree check-tm2 directed pins
+signoff: final views reports scan-sim xcheck check-clock-tree check-tm2 directed pins drop-maps bist-power
 	signoff run $(SIGNOFF)
 
 # The kit's extra rules take hours on one core, so they run apart from

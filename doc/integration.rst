@@ -6,10 +6,12 @@
 Trieste-DRTX Integration Notes
 ==============================
 
-Trieste-DRTX is delivered as a complete die with its pad ring, seal ring and
-fill. This document gives what the board, the optical module, the receiver
-and the test floor must provide. Pin functions, formats and registers are in
-the Trieste-DRTX Interface Specification.
+Trieste-DRTX is delivered as a complete die of 2769 x 3175 µm with its pad
+ring, seal ring and fill. This document gives what the board, the optical
+module, the receiver and the test floor must provide, and what is delivered
+with the chip. Pin functions, formats and registers are in the Trieste-DRTX
+Interface Specification, and the place of every pad is in the Trieste-DRTX
+Pin List.
 
 1 Supplies
 ==========
@@ -18,27 +20,69 @@ The core runs from 1.2 V (1.08 V to 1.32 V) on five VDD and five VSS pads,
 two of each on the north and south edges and one of each on the east edge.
 The I/O ring runs from 3.3 V on four IOVDD and four IOVSS pads, one of each
 per edge. Every core supply pad must be bonded, because the static drop
-budget assumes current from all ten. The design draws about 132 mW at the
-typical corner under the power-virus stimulus, of which about 77 mW is in the
-output pads at a 5 pF board load.
+analysis feeds each rail at all five of its pads.
+
+Table 1 gives the power under the power-virus stimulus at the typical corner
+(run ir 01), with the 2.0 mW that the specification adds to each SRAM for
+accesses that the virus cannot reach.
+
+.. table:: Table 1. Power at virus activity, typical corner
+
+   ============================== ========== ===========================================
+   Part                           Power (mW) Current
+   ============================== ========== ===========================================
+   Core logic and SRAMs           55.2       46.0 mA on each core rail at 1.2 V
+   of which SRAMs                 17.6       14.7 mA
+   Output and input pads          76.9       from the pads' Liberty, at a 5 pF board load
+   Chip                           132.1
+   ============================== ========== ===========================================
+
+The analysis does not split the pads' own power between the core and I/O
+supplies. At 3.3 V it would be at most 23 mA on IOVDD.
+
+No order between the core and I/O supplies is assumed by the design. All
+three resets must be held low until both supplies are within their range and
+every clock runs, and then for at least four ring_clk periods more.
 
 2 Clocks and resets
 ===================
 
-Table 1 gives the clock sources that the board must provide.
+Table 2 gives the clock sources that the board must provide.
 
-.. table:: Table 1. Clock sources
+.. table:: Table 2. Clock sources
 
    ========== ================================= ===========================================
    Clock      Source                            Requirement
    ========== ================================= ===========================================
-   adc_clk    The ADC's forwarded clock         100 MHz at most, data valid 4.0 ns after
+   adc_clk    The ADC's forwarded clock         100 MHz ±500 ppm, data valid 4.0 ns after
                                                 the rising edge at the pin, hold 0 ns
-   line_clk   The serializer's reference        100 MHz at most, within 1,000 ppm of
-                                                adc_clk for the stated hold budget
+   line_clk   The serializer's reference        100 MHz ±500 ppm
    ring_clk   The board controller              25 MHz at most, running while ring_sel is
                                                 low
    ========== ================================= ===========================================
+
+The ±500 ppm tolerance is what the 1.0 ms gap between protection-switch holds
+assumes. The gap suffices up to 3,825 ppm between the two data clocks, as the
+Design Specification derives in section 3.4. Timing is signed off at
+exactly 10 ns, with at least 0.88 ns of setup slack, which covers the 5 ps
+shorter period at +500 ppm.
+
+Clock insertion is counted from the PAD pin of the clock's input pad cell.
+The board's driver charges the bond pad and the pad's input before that pin,
+so its edge adds to the insertion. Table 3 gives both figures at the slow
+corner, with the sign-off constraints' model of the driver (the kit's
+sg13g2_buf_4 charging the extracted 1.6 pF of the bond pad, 2.18 ns). A
+board driver with a faster edge shortens only the second column.
+
+.. table:: Table 3. Clock insertion, slow corner, func
+
+   ========== ============================= ===================================
+   Clock      From the pad cell's PAD pin   From the port, sg13g2_buf_4 driver
+   ========== ============================= ===================================
+   adc_clk    1.82 ns                       4.00 ns
+   line_clk   1.94 ns                       4.12 ns
+   ring_clk   1.50 ns                       3.68 ns
+   ========== ============================= ===================================
 
 The three resets may be asserted at any time and in any order. Each must stay
 low for at least four ring_clk periods with every clock running. After power
@@ -50,8 +94,10 @@ the set points at 66 words, and sends IDLE words.
 
 Each lane presents a 10-bit word on the rising edge of its forwarded clock
 (lane0_clk, lane1_clk), which the serializer uses to capture it. The outputs
-are 30 mA pads rated for a 5 pF load. The serializer's setup requirement may
-be up to 4.5 ns and its hold 0 ns.
+are 30 mA pads, timed and signed off into a 5 pF board load, which lies
+above the pads' Liberty capacitance limit of 2.6 pF but inside their delay
+tables. The serializer's setup requirement may be up to 4.5 ns and its hold
+0 ns. ring_sdo drives the same 5 pF.
 
 The optical module raises lane0_hold or lane1_hold for the duration of a
 protection switch, up to 150 µs, and at least 1.0 ms after the previous switch
@@ -78,24 +124,101 @@ A host shifts 32 bits per chip in the chain while ring_sel is high, then
 holds ring_sel low for at least four ring_clk edges. The response to each
 command is shifted out during the next access. After writing LANE_EN, the
 host can read STATUS until bits [0] and [1] are set to know that both data
-domains run on the new value. To run BIST, disable both lanes, wait for
-STATUS bits [0] and [1], write BIST_CTRL and poll BIST_STATUS; a run takes
-about 0.42 ms with both data clocks at 100 MHz.
+domains run on the new value. A counter is read low half first, which
+latches the high half of the same snapshot.
 
-6 Test
+6 BIST
+======
+
+To run BIST, disable both lanes, wait for STATUS bits [0] and [1], write 1 to
+BIST_CTRL bit 0 and poll BIST_STATUS until busy clears. A run takes about
+0.42 ms with both data clocks at 100 MHz, and at most 45,000 cycles of each
+data clock plus 100 ring_clk periods. Done and pass then show the result, and
+bits [7:4] name the engine and lane that failed. A reset of a data-path
+domain during a run voids it: request the run again. At BIST activity the
+chip draws 96.4 mW at the typical corner (run bist 01).
+
+7 Test
 ======
 
 test_mode and scan_en must be tied low on the application board. On a tester,
 test_mode high bypasses the reset synchronizers and routes the eight scan
 outputs to their pins, and scan_en high shifts every chain at up to 20 MHz.
-The chains, their pins and their lengths are given in the interface
-specification and in the scan report of the placed design.
+The chains, their pins and their lengths (593, 593, 593, 592, 592, 592, 998
+and 337 flip-flops) are given in the Pin List. Shifting through every chain
+is simulated on the placed netlist. Capture patterns and fault coverage are
+not part of this delivery.
 
-7 Hand-off views
+8 Static drop
+=============
+
+At the power-virus workload the worst static drop is 4.43 mV (0.37%) on VDD,
+at instance _24229_ (sg13g2_xor2_1) at (797.5, 2392.4) µm, and 4.19 mV
+(0.35%) on VSS, at clkbuf_leaf_118_clk_trunk_adc_west_25241 (sg13g2_buf_2)
+at (805.6, 2321.2) µm. Static drop is linear in current, so at 1.25 times
+the virus power it is 5.54 mV and 5.24 mV against the specification's 2%
+(24 mV). Both peaks lie in the north half of the decimator along the west
+edge, which has no core supply pad, and no spot stands clearly above its
+surroundings (run ir 01, with the maps in its record).
+
+Each rail carries 46.0 mA at virus power. The east pads carry about half of
+it (23.2 mA on VDD, 27.5 mA on VSS), and the two pads at the west end of the
+south edge most of the rest (15.3 mA on VDD, 11.2 mA on VSS). Run ir 01 gives
+the current of every supply pad.
+
+At BIST activity, with one lane's four SRAMs accessed every cycle, the chip
+draws 96.4 mW and the worst drop is 5.65 mV (0.47%) on VDD and 5.31 mV
+(0.44%) on VSS, 7.06 mV at 1.25 times (run bist 01). This is above the
+virus figure, so BIST sets the signed-off drop.
+
+9 Hand-off views
 ================
 
-``make views`` writes the GDS with seal ring and fill, the LEF abstract,
-Liberty timing views for the slow, typical and fast corners, the netlist, the
-SPEF of the final layout and the SDC, all under the build folder. The pin
-list is the port table of the interface specification, with each pad's
-position in the DEF of the final layout.
+``make views`` writes the chip's views into the build folder's ``views/``
+directory:
+
+- GDS: the final layout with seal ring and fill,
+- LEF: the abstract of the chip written by the router,
+- Liberty: one timing model for each of the slow, typical and fast corners,
+  each written in a session of its own on that corner's parasitics, so that
+  the fast model keeps its own clock-to-output (lane0_data[0]: 2.09 ns
+  fast, 4.85 ns slow),
+- netlist: written from the final layout, with antenna diodes and supply pads,
+- SPEF: one file for each corner, extracted from the final layout with the
+  flow's IHP rules and capacitance scaled by 1.12 at the slow and 0.88 at the
+  fast corner, as at sign-off,
+- SDC: the sign-off constraints of the func, shift and bist modes, written by
+  the timer as plain SDC.
+
+Every view is then read back. KLayout reads the GDS, which must have one top
+cell whose box equals the die. The router reads the LEF, which must give the
+die size and every port as a pin. The static timer reads each Liberty, in
+which every port must be a pin with a timing arc. The netlist is linked
+against the kit's libraries at each corner, and every driven net must be
+annotated by that corner's SPEF, except the port nets, which join the bond
+pads by abutment. Each SDC must pass check_setup, except for the forwarded
+lane clocks, which have no output delay of their own. Any error fails the
+target.
+
+``make reports`` times each mode at each corner on these parasitics and
+writes setup and hold summaries by clock group, the worst paths, the port
+budgets, and slew, capacitance and fanout. The Trieste-DRTX Timing Excerpts
+give the worst paths of each mode. The Liberty models are built from the
+layout flow's functional SDC, which leaves the test pins free, and the model
+leaves out exceptions that name internal pins.
+
+10 Known limitations
+====================
+
+- A reset of a data-path domain during a BIST march drops BIST_EN in the
+  cycle after an access, which the macro's datasheet rule forbids. The lane's
+  SRAM contents are then undefined until written again, which the buffers'
+  restart makes harmless.
+- The kit's extra DRC rules run apart from the main sign-off run, because
+  they take hours on one core.
+- Events in the three ring_clk periods before a data-path reset may be lost
+  from the counters and flags.
+- Bounds stated in ring_clk periods assume data clocks at least four times as
+  fast as ring_clk.
+- Shift through every scan chain is simulated, but capture patterns are not
+  generated.
