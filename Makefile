@@ -406,6 +406,13 @@ signoff: final views reports scan-sim xcheck check-clock-tree check-tm2 directed
 
 # The kit's extra rules take hours on one core, so they run apart from
 # make signoff, on the same GDS.
+# A later build is held to the GDS that the extra rules passed on, shape by
+# shape: make gds-compare REFERENCE_GDS=PATH
+.PHONY: gds-compare
+gds-compare: $(FINAL_DIR)/$(TOP).gds
+	@test -n "$(REFERENCE_GDS)" || { echo "REFERENCE_GDS is not set"; exit 1; }
+	klayout -b -r scripts/gds_compare.py -rd first=$(REFERENCE_GDS) -rd second=$(FINAL_DIR)/$(TOP).gds
+
 .PHONY: drc-full-deck bist-power
 drc-full-deck: final
 	signoff run signoff/drtx_full_deck.toml --only drc -j 6 --out $(BUILD)/full_deck
