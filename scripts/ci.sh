@@ -33,6 +33,7 @@ step() {
 # ==============================================================================
 
 step model_selftest python3 model/drtx_model.py --self-test
+step counter_tb make counter-tb
 step function signoff run signoff/drtx.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 8 \
   --out "$LOG_DIR/signoff_function"
 
