@@ -316,7 +316,7 @@ DIRECTED_DIR   := $(BUILD)/directed
 DIRECTED_CASES := tests/cases/directed_runs.txt
 
 .PHONY: directed counter-tb
-directed: counter-tb
+directed: counter-tb regfile-tb regfile-mutants
 	@mkdir -p $(DIRECTED_DIR)
 	$(call sim_verilate,$(BENCH_TOP),$(DIRECTED_DIR)/obj,$(BENCH_TIMESCALE)) \
 	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) 2>&1 | tee $(DIRECTED_DIR)/build.log
@@ -338,6 +338,25 @@ counter-tb:
 	if ! grep -qx 'BENCH PASS' $(COUNTER_DIR)/run.log || grep -q 'BENCH FAIL' $(COUNTER_DIR)/run.log; then \
 	  exit 1; \
 	fi
+
+# Register file alone, counter halves and their latch
+REGFILE_DIR := $(BUILD)/regfile_tb
+REGFILE_RTL := rtl/drtx_regfile.sv
+
+.PHONY: regfile-tb regfile-mutants
+regfile-tb:
+	@mkdir -p $(REGFILE_DIR)
+	$(call sim_verilate,drtx_regfile_tb,$(REGFILE_DIR)/obj,1ns/1ps) \
+	  $(REGFILE_RTL) tb/drtx_check_pkg.sv tb/drtx_regfile_tb.sv 2>&1 | tee $(REGFILE_DIR)/build.log
+	$(REGFILE_DIR)/obj/drtx_regfile_tb | tee $(REGFILE_DIR)/run.log
+	if ! grep -qx 'BENCH PASS' $(REGFILE_DIR)/run.log || grep -q 'BENCH FAIL' $(REGFILE_DIR)/run.log; then \
+	  exit 1; \
+	fi
+
+# Each stuck-at of a counter's latch condition must fail the testbench
+regfile-mutants:
+	BENCH_MAKE="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" \
+	  scripts/mutant_regfile.sh rtl/drtx_regfile.sv $(REGFILE_DIR)/mutants
 
 # ============================================================================
 # Scan and four-state checks
@@ -401,7 +420,7 @@ mutant-proof:
 early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
 
-signoff: final views reports scan-sim xcheck check-clock-tree check-tm2 directed pins drop-maps bist-power
+signoff: final views reports scan-sim xcheck check-clock-tree check-tm2 directed mutant-proof pins drop-maps bist-power
 	signoff run $(SIGNOFF)
 
 # The kit's extra rules take hours on one core, so they run apart from

@@ -81,7 +81,7 @@ as the sign-off command reports them.
      - A flag event between a read and its clear was lost, and a counter read as two halves could tear
      - serious
      - Flags are events held in the ring domain until read; a low-half read latches the high half
-     - ``+test=registers`` (event swept across a FLAGS read); counter testbench (``make counter-tb``) with a read at every ring edge across the carry from 0x0000FFFF to 0x00010000 at 72 offsets and 8 sub-cycle phases, and across the 32-bit wrap
+     - ``+test=registers`` (event swept across a FLAGS read); counter testbench (``make counter-tb``) with a read at every ring edge across the carry from 0x0000FFFF to 0x00010000 at 72 offsets and 8 sub-cycle phases, and across the 32-bit wrap; register file testbench (``make regfile-tb``), in which each counter keeps its latched high half through idle edges, a write, failed commands and other reads after a carry, and a carry around a low-half read gives no torn pair; ``make regfile-mutants`` (read_now stuck at 1 in each latch condition, all four caught)
    * - 13
      - A BIST start during traffic sent March data in frames with a valid CRC
      - serious
@@ -123,11 +123,17 @@ as the sign-off command reports them.
      - No change to the logic: the run is void and the lane's SRAM contents are not read before they are written again. The Interface Specification (Table 9) states it, and the wrapper's assertion is disabled while its domain is in reset
      - ``+test=bist_reset +reset_side=adc`` and ``+reset_side=line``
 
-Two mutants of the sign-off draw survive. One of engine B (the element count
-written when the last element ends) changes a register only in states that
-read nothing, and ``make mutant-proof MUTANT=element_last`` proves the
-mutated engine equal to the original from reset. The sign-off command's own
-proof of it stops undecided, so it still counts as a survivor there. One of
-engine A (the settle count held in IDLE and MARCH) lengthens each march by
-six adc_clk cycles, which lies inside the bounds of the Interface
-Specification, section 8, so no test of specified behaviour can catch it.
+Three mutants of the sign-off draw survive. One of the register file
+(read_now stuck at 1 in the DISCARDS1 latch condition) shows only once a
+high half changes, after 65,536 events, which no top-level run reaches. The
+register file testbench catches it and the same stuck-at in the other three
+counters (``make regfile-mutants``), but it is not a bench of the chip, so
+the sign-off command still counts the mutant as a survivor. One of engine B
+(the element count written when the last element ends) changes a register
+only in states that read nothing, and ``make mutant-proof
+MUTANT=element_last`` proves the mutated engine equal to the original from
+reset. The sign-off command's own proof of it stops undecided, so it still
+counts as a survivor there. One of engine A (the settle count held in IDLE
+and MARCH) lengthens each march by six adc_clk cycles, which lies inside the
+bounds of the Interface Specification, section 8, so no test of specified
+behaviour can catch it.

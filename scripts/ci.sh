@@ -34,6 +34,7 @@ step() {
 
 step model_selftest python3 model/drtx_model.py --self-test
 step counter_tb make counter-tb
+step regfile_tb make regfile-tb regfile-mutants
 step function signoff run signoff/drtx.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 8 \
   --out "$LOG_DIR/signoff_function"
 
