@@ -1,4 +1,6 @@
 name,figure,value
+drtx,bench_bist_march_end_ns,98301
+drtx,bench_bist_march_start_ns,72702
 drtx,bench_payload_mbps,1625
 drtx,bench_virus_end_ns,80274
 drtx,bench_virus_sram_read_pct,29.9
