@@ -139,9 +139,9 @@ hold is safe after
    gap = 227 T_L + 4 T_A + 60 / drain
 
 With the line clock slower than the ADC clock by r, T_L = T_A (1 + r), and
-with T_A = 10 ns, Table 2a gives the gap.
+with T_A = 10 ns, Table 2 gives the gap.
 
-.. table:: Table 2a. Gap between holds against clock offset
+.. table:: Table 2. Gap between holds against clock offset
 
    ============== ================================= ==========
    r (ppm)        Drain (groups per group period)   Gap (µs)
@@ -178,9 +178,9 @@ spacing from the previous SYNC is still running.
 
 The filter length was set after the first synthesis, as the plan asks, to the
 legal value whose cell count comes nearest the planned 31,000 instances.
-Table 2 gives the counts.
+Table 3 gives the counts.
 
-.. table:: Table 2. Cell counts by filter length
+.. table:: Table 3. Cell counts by filter length
 
    ====== ============================== ===================== =======================
    TAPS   Data path (trial synthesis)    Whole chip            Source
@@ -199,12 +199,12 @@ the first figure and nothing was cut. The planned count also set the
 floorplan's first estimate, so the die is sized from the synthesized area
 instead (section 7).
 
-Table 3 gives the instance counts of the frozen RTL after synthesis and in the
+Table 4 gives the instance counts of the frozen RTL after synthesis and in the
 final layout. The layout adds buffers for the clock trees and for slew,
 fanout and hold repair, and fills every free site. The kit's cells need no
 tap cells, so the layout has none.
 
-.. table:: Table 3. Instance counts
+.. table:: Table 4. Instance counts
 
    ================================================ ============
    Count                                            Instances
@@ -227,9 +227,9 @@ build from the frozen RTL repeats exactly.
 ===================
 
 The chip has three asynchronous clock inputs and two forwarded clock outputs.
-Table 4 gives their periods in each timing mode.
+Table 5 gives their periods in each timing mode.
 
-.. table:: Table 4. Clocks
+.. table:: Table 5. Clocks
 
    ====================== ====================== ================= ==============
    Clock                  Source                 func, bist (ns)   shift (ns)
@@ -246,11 +246,11 @@ that figure. The board's driver charging the bond pad and the pad's input
 comes before that pin and depends on the board. The sign-off constraints
 model the driver as the kit's sg13g2_buf_4, which takes 2.18 ns at the slow
 corner to charge the extracted 1.6 pF of the bond pad, so the insertion from
-the port with that driver exceeds 3.5 ns. Table 5 gives both figures at the
+the port with that driver exceeds 3.5 ns. Table 6 gives both figures at the
 slow corner in the functional mode. A board whose clock driver has a stronger
 edge than sg13g2_buf_4 shortens only the second figure.
 
-.. table:: Table 5. Clock insertion at the slow corner
+.. table:: Table 6. Clock insertion at the slow corner
 
    ========== ============================= ===================================
    Clock      From the pad cell's PAD pin   From the port, sg13g2_buf_4 driver
@@ -285,9 +285,9 @@ synchronized, so it needs no synchronizer of its own.
 5 Modes and test
 ================
 
-Three timing modes are signed off. Table 6 gives their settings.
+Three timing modes are signed off. Table 7 gives their settings.
 
-.. table:: Table 6. Timing modes
+.. table:: Table 7. Timing modes
 
    ====== ========= ======= ============== =================================================
    Mode   test_mode scan_en Clocks (ns)    Notes
@@ -309,14 +309,14 @@ enable, so every flip-flop behind a gate shifts.
 ================
 
 The pad ring holds 77 pads: 59 signal pads, five VDD and five VSS core pads,
-and four IOVDD and four IOVSS pads. Table 7 gives them by edge. Inputs use
+and four IOVDD and four IOVSS pads. Table 8 gives them by edge. Inputs use
 sg13g2_IOPadIn, and every output uses sg13g2_IOPadOut30mA, because the board
 load of 5 pF exceeds the Liberty capacitance limit of the 16 mA pad (2.1 pF at
 the slow corner) and of the 30 mA pad (2.6 pF). The 30 mA pad's tables reach
 beyond 5 pF, so its outside pin is held to its tables' range instead of its
 limit.
 
-.. table:: Table 7. Pads by edge
+.. table:: Table 8. Pads by edge
 
    ====== ===== ===================================================================================
    Edge   Pads  Content
@@ -391,10 +391,10 @@ grid leaves room for the virus.
 9 Timing budgets
 ================
 
-Table 8 gives the paths that set the floorplan and the pipelining, at the slow
+Table 9 gives the paths that set the floorplan and the pipelining, at the slow
 corner with 5% derates and 0.3 ns of setup uncertainty.
 
-.. table:: Table 8. Timing budgets
+.. table:: Table 9. Timing budgets
 
    ====================================== ==========================================================
    Path                                   Budget
@@ -426,3 +426,54 @@ and checks every payload bit, the frame format, the CRC, the hold and resend
 rules, the resets, the ring and BIST. The protocol between the write and read
 sides of a lane buffer, with its commit and resend rules, is model-checked in
 Murphi. Fixed latencies that the pins cannot show are assertions in the RTL.
+
+10.1 Test plan
+--------------
+
+The twelve runs of the testbench in the sign-off configuration cover the
+workload, the virus, the resets, the holds, the registers, BIST with two
+SRAM faults and the golden vectors. Three more runs of the same testbench
+join them in sign-off, and longer runs and unit testbenches are run by the
+project's own targets. Table 10 lists these additions.
+
+.. table:: Table 10. Runs beyond the sign-off bench
+
+   ================================================ ================ ==============================================
+   Run                                              Target           Checks
+   ================================================ ================ ==============================================
+   ``+test=bist +sram_fault=B_coupling``            sign-off bench   A coupling fault on port B of lane 1 that
+                                                                     only the March C- element order finds
+   ``+test=bist_reset +reset_side=adc``, ``line``   sign-off bench   A data-path reset during a march voids the
+                                                                     run, and a repeated request passes
+   ``+test=hold_phase`` (six runs)                  directed         150 µs holds in every part of a frame and at
+                                                                     group boundaries lose no sample
+   ``+test=hold_phase`` with clock offsets          directed         Two holds at the minimum gap with the clocks
+                                                                     1,000 and 3,825 ppm apart lose no sample
+   Counter testbench                                counter-tb       Reads across the low-half carry and the
+                                                                     32-bit wrap are whole and recent
+   Register file testbench                          regfile-tb       Each counter's latched high half survives
+                                                                     other traffic, with no torn pair
+   ================================================ ================ ==============================================
+
+At set point 88 a frame starts at a fixed group phase (366 ADC cycles after
+its group's first word on lane 0, 382 on lane 1), so each frame word is one
+group phase, and a hold point is named by the frame word at which the hold is
+first seen. A hold abandons the frame in flight, and the write side gets no
+room back until the resent frame commits, so the risk grows with the time
+since the last commit. The latest point of each part of a frame that still
+stops the commit is therefore the worst, and these points are run: the SYNC
+(the start already decided), words 4 and 1 of the header, words 5 and 212 of
+the payload, words 213 to 216 of the check words (216 is the last edge at
+which the commit is certainly stopped), words 217 to 220 of the commit wait
+(218 is the last at which this design stops it, so it is the worst of the
+frame), and one to four edges before a SYNC in IDLE, where the start decision
+races the hold synchronizer. The write side's group boundary lies a pipeline
+latency behind the pins, so two points, 0 and 32 ADC cycles after a group's
+first word, bracket it. At set point 66 they fall in the IDLE gap after a
+commit and just before a SYNC. The tolerance runs place both holds at word
+218.
+
+Each hold run checks that every group arrives in order with correct data and
+CRC, that DISCARDS stays 0, that a frame is resent with its repeat flag
+exactly when the commit rule requires, and that the lane returns to frames
+that wait for their fill within 1.5 ms of the last hold.

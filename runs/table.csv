@@ -11,3 +11,5 @@ route_07_fill_density,final GDS with fill and seal ring,0.648,0.000,0.083,0,0,26
 route_08_final,final GDS with fill and seal ring,0.880,0.000,0.076,0,0,2625805,route_08_final.rst
 signoff_01_full,full sign-off from a clean clone (record missing),0.880,0.000,0.076,0,0,2625805,signoff_01_full.rst
 signoff_02_full,full sign-off: SIGNOFF PASS,0.880,0.000,0.076,0,0,2625805,signoff_02_full.rst
+ir_01_drop_maps,final layout: power and drop at virus activity (4.43 mV VDD),0.880,0.000,0.076,0,0,2625805,ir_01_drop_maps.rst
+bist_01_power,final layout: power and drop at BIST activity (5.65 mV VDD),0.880,0.000,0.076,0,0,2625805,bist_01_power.rst
