@@ -13,3 +13,5 @@ signoff_01_full,full sign-off from a clean clone (record missing),0.880,0.000,0.
 signoff_02_full,full sign-off: SIGNOFF PASS,0.880,0.000,0.076,0,0,2625805,signoff_02_full.rst
 ir_01_drop_maps,final layout: power and drop at virus activity (4.43 mV VDD),0.880,0.000,0.076,0,0,2625805,ir_01_drop_maps.rst
 bist_01_power,final layout: power and drop at BIST activity (5.65 mV VDD),0.880,0.000,0.076,0,0,2625805,bist_01_power.rst
+drc_01_full_deck,final GDS with fill units: kit deck with extra rules (0 markers),0.880,0.000,0.076,0,0,2625805,drc_01_full_deck.rst
+signoff_03_release,release 1.0 from a clean clone: SIGNOFF PASS and release bars,0.880,0.000,0.076,0,0,2625805,signoff_03_release.rst
