@@ -16,15 +16,43 @@ include tools/tools.mk
 # ============================================================================
 
 TOP         := drtx_chip
-BUILD       := build/drtx
 FUNC_SDC    := constraints/drtx_func.sdc
 FLOW_CONFIG := flow/config.mk
-SIGNOFF     := signoff/drtx.toml
 
-# Sources in the order of design.json, the coefficient package first
-RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# Two layouts are built. The release is release 1.0, rebuilt from rtl/ by
+# the frozen flow. The eco is release 1.1, the ECO of eco/ done on the
+# release's routed database:  make LAYOUT=eco TARGET
+LAYOUT        ?= release
+RELEASE_BUILD := build/drtx
+ECO_BUILD     := build/drtx_eco
+ECO_SRC       := $(ECO_BUILD)/src
+
+ifeq ($(LAYOUT),release)
+BUILD        := $(RELEASE_BUILD)
+DESIGN_JSON  := design.json
+SOURCE_DIR   := .
+SIGNOFF      := signoff/drtx.toml
+BIST_POWER   := signoff/drtx_bist_power.toml
+FULL_DECK    := signoff/drtx_full_deck.toml
+FLOW_VARIANT := base
+DOC_OUT      := $(BUILD)/doc
+else ifeq ($(LAYOUT),eco)
+BUILD        := $(ECO_BUILD)
+DESIGN_JSON  := design_eco.json
+SOURCE_DIR   := $(ECO_SRC)
+SIGNOFF      := signoff/drtx_eco.toml
+BIST_POWER   := signoff/drtx_eco_bist_power.toml
+FULL_DECK    := signoff/drtx_eco_full_deck.toml
+FLOW_VARIANT := eco
+DOC_OUT      := doc
+else
+$(error LAYOUT must be release or eco)
+endif
+
+# Sources in the order of the design file, the coefficient package first
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL_FILES)),)
-RTL_FILES := rtl/drtx_coef_pkg.sv $(filter-out rtl/drtx_coef_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+$(error $(DESIGN_JSON) lists no sources)
 endif
 
 SYNTH_DIR := $(BUILD)/synth
@@ -56,8 +84,10 @@ FORCE:
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC     := $(SYNTH_DIR)/$(TOP).sdc
 
-$(STAMPS)/synth.sha: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(wildcard design.json),$(SLOW_LIBERTY))
+SOURCES_READY := $(if $(filter eco,$(LAYOUT)),$(ECO_SRC)/applied.txt)
+
+$(STAMPS)/synth.sha: $(SOURCES_READY) FORCE
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(DESIGN_JSON),$(SLOW_LIBERTY))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(SYNTH_DIR)
@@ -72,7 +102,6 @@ synth: $(SYNTH_NETLIST)
 # Layout
 # ============================================================================
 
-FLOW_VARIANT := base
 ORFS_WORK    := $(CURDIR)/$(BUILD)/orfs
 ORFS_STEM    := ihp-sg13g2/$(TOP)/$(FLOW_VARIANT)
 ORFS_RESULTS := $(ORFS_WORK)/results/$(ORFS_STEM)
@@ -85,7 +114,9 @@ ORFS = DRTX_TEST_PINS_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
        NUM_CORES=4 OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-LAYOUT_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(sort $(wildcard flow/*)) tools/tools.mk
+ifeq ($(LAYOUT),release)
+
+LAYOUT_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(filter-out flow/eco_%,$(sort $(wildcard flow/*))) tools/tools.mk
 
 $(STAMPS)/layout.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(LAYOUT_INPUTS),$(FLOW_VARIANT))
@@ -123,6 +154,46 @@ $(ORFS_RESULTS)/5_route.odb: $(ORFS_RESULTS)/4_cts.odb
 $(ORFS_RESULTS)/5_4_eco.odb: $(ORFS_RESULTS)/5_route.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+DIE_DEF     := $(PLACE_DIR)/$(TOP).def
+SCAN_NETLIST = $(PLACE_DIR)/$(TOP).v
+SCAN_CHAINS  = $(PLACE_DIR)/scan_chains.rpt
+
+else
+
+# The ECO starts from the release's routed and repaired database, before
+# metal fill, and from the netlist of the patched RTL. The release's
+# stages are made by a make of their own.
+RELEASE_RESULTS := $(CURDIR)/$(RELEASE_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/base
+RELEASE_PLACE   := $(RELEASE_BUILD)/place
+
+$(RELEASE_RESULTS)/5_4_eco.odb $(RELEASE_PLACE)/$(TOP).def $(RELEASE_PLACE)/scan_chains.rpt:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LAYOUT=release eco place
+
+ECO_INPUTS = $(RELEASE_RESULTS)/5_4_eco.odb $(RELEASE_RESULTS)/5_route.sdc $(SYNTH_NETLIST) \
+             flow/eco_bist_en.tcl $(filter-out flow/eco_%,$(sort $(wildcard flow/*))) \
+             $(wildcard constraints/*.sdc) tools/tools.mk
+
+$(STAMPS)/layout.sha: $(RELEASE_RESULTS)/5_4_eco.odb $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(ECO_INPUTS),$(FLOW_VARIANT))
+
+$(ORFS_RESULTS)/5_4_eco.odb: $(STAMPS)/layout.sha
+	rm -rf $(addsuffix /$(ORFS_STEM),$(addprefix $(ORFS_WORK)/,results logs reports objects))
+	mkdir -p $(ORFS_RESULTS)
+	cp $(RELEASE_RESULTS)/5_route.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_bist_en.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  DRTX_ECO_START=$(RELEASE_RESULTS)/5_4_eco.odb DRTX_ECO_NETLIST=$(CURDIR)/$(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/eco
+	cp $(ORFS_REPORTS)/eco_bist_en.rpt $(ORFS_REPORTS)/eco_bist_en_changes.txt $(BUILD)/eco/
+	cat $(BUILD)/eco/eco_bist_en.rpt
+
+# The new registers join no scan chain, so the chains are the release's,
+# shifted through the ECO's netlist
+DIE_DEF     := $(RELEASE_PLACE)/$(TOP).def
+SCAN_NETLIST = $(ORFS_RESULTS)/6_final.v
+SCAN_CHAINS  = $(RELEASE_PLACE)/scan_chains.rpt
+
+endif
+
 $(ORFS_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/5_4_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/metal_fill.tcl RUN_LOG_NAME_STEM=6_1_fill
 
@@ -132,7 +203,7 @@ $(ORFS_RESULTS)/6_1_fill.odb: $(ORFS_RESULTS)/5_4_eco.odb
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 SEAL_RING   := $(FINAL_DIR)/sealring.gds
 
-$(SEAL_RING): $(PLACE_DIR)/$(TOP).def
+$(SEAL_RING): $(DIE_DEF)
 	@mkdir -p $(FINAL_DIR)
 	read -r width height < <(awk '/^UNITS DISTANCE MICRONS/ { unit = $$4 } \
 	  /^DIEAREA/ { print ($$7 - $$3) / unit, ($$8 - $$4) / unit }' $<); \
@@ -154,10 +225,12 @@ $(FINAL_DIR)/$(TOP).gds: $(ORFS_RESULTS)/6_final.gds flow/gds_fill.py
 	mv $(@:.gds=.new.gds) $@
 
 .PHONY: floorplan place cts route eco final
+ifeq ($(LAYOUT),release)
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(PLACE_DIR)/$(TOP).def
 cts: $(ORFS_RESULTS)/4_cts.odb
 route: $(ORFS_RESULTS)/5_route.odb
+endif
 eco: $(ORFS_RESULTS)/5_4_eco.odb
 final: $(FINAL_DIR)/$(TOP).gds
 
@@ -173,8 +246,9 @@ check-tm2: $(FINAL_DIR)/$(TOP).gds
 	python3 scripts/check_tm2_spacing.py $< --top $(TOP) --report $(BUILD)/tm2_spacing.rpt
 
 picture: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(DOC_OUT)
 	QT_QPA_PLATFORM=offscreen klayout -b -r scripts/layout_picture.py \
-	  -rd input=$< -rd top=$(TOP) -rd output=doc/layout.png
+	  -rd input=$< -rd top=$(TOP) -rd output=$(DOC_OUT)/layout.png
 
 # ============================================================================
 # Pin list and static drop maps
@@ -185,14 +259,16 @@ picture: $(FINAL_DIR)/$(TOP).gds
 # make drop-maps IR_CONFIG=signoff/drtx_bist_power.toml IR_DIR=$(BUILD)/ir_bist DROP_STEM=$(BUILD)/ir_bist/drop
 IR_CONFIG := $(SIGNOFF)
 IR_DIR    := $(BUILD)/ir
-DROP_STEM := doc/drop
+DROP_STEM := $(DOC_OUT)/drop
 
 .PHONY: pins drop-maps
 pins: $(FINAL_DIR)/$(TOP).gds
-	PINS_DEF=$(FINAL_DIR)/$(TOP).def PINS_OUTPUT=doc/pins.rst $(OPENROAD_EXE) -exit -no_splash scripts/pin_list.tcl
+	@mkdir -p $(DOC_OUT)
+	PINS_DEF=$(FINAL_DIR)/$(TOP).def PINS_OUTPUT=$(DOC_OUT)/pins.rst $(OPENROAD_EXE) -exit -no_splash scripts/pin_list.tcl
 
 # The maps are drawn from a failing run too, and the run's status is kept
 drop-maps: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(dir $(DROP_STEM))
 	status=0; \
 	signoff run $(IR_CONFIG) --only power,ir -j 4 --out $(IR_DIR) || status=$$?; \
 	python3 scripts/drop_maps.py $(IR_DIR) --stem $(DROP_STEM) --summary $(IR_DIR)/drop_maps.txt || status=1; \
@@ -272,7 +348,8 @@ $(REPORT_DIR)/%/summary.rpt: $(VIEW_SPEF) scripts/timing_reports.tcl scripts/chi
 .PHONY: reports
 reports: $(VIEW_SPEF)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 3 $(REPORT_SUMMARIES)
-	python3 scripts/timing_excerpts.py $(REPORT_DIR) runs/signoff.csv doc/timing_excerpts.rst
+	@mkdir -p $(DOC_OUT)
+	python3 scripts/timing_excerpts.py $(REPORT_DIR) runs/signoff.csv $(DOC_OUT)/timing_excerpts.rst
 
 # ============================================================================
 # Simulation
@@ -284,21 +361,21 @@ SIM_DIR := $(BUILD)/sim
 SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
              $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
              $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
-             tb/drtx_sram_model.sv
+             $(SOURCE_DIR)/tb/drtx_sram_model.sv
 
-bench = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["$(1)"])')
+bench = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["$(1)"])')
 BENCH_TOP       = $(call bench,top)
 BENCH_TIMESCALE = $(call bench,timescale)
-BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-BENCH_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_FILES     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))')
+BENCH_PERIOD    = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])')
 
 # Each run of design.json must print BENCH PASS and no BENCH FAIL
 .PHONY: sim
-sim:
+sim: $(SOURCES_READY)
 	@mkdir -p $(SIM_DIR)
 	$(call sim_verilate,$(BENCH_TOP),$(SIM_DIR)/obj,$(BENCH_TIMESCALE)) \
 	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) 2>&1 | tee $(SIM_DIR)/build.log
-	python3 -c 'import json; [print(run) for run in json.load(open("design.json"))["bench"]["plusargs"]]' | \
+	python3 -c 'import json; [print(run) for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' | \
 	while read -r plusargs; do \
 	  echo "== $$plusargs"; \
 	  $(SIM_DIR)/obj/$(BENCH_TOP) $$plusargs +period_ns=$(BENCH_PERIOD) | tee $(SIM_DIR)/run.log; \
@@ -316,7 +393,7 @@ DIRECTED_DIR   := $(BUILD)/directed
 DIRECTED_CASES := tests/cases/directed_runs.txt
 
 .PHONY: directed counter-tb
-directed: counter-tb regfile-tb regfile-mutants
+directed: counter-tb regfile-tb regfile-mutants $(SOURCES_READY)
 	@mkdir -p $(DIRECTED_DIR)
 	$(call sim_verilate,$(BENCH_TOP),$(DIRECTED_DIR)/obj,$(BENCH_TIMESCALE)) \
 	  $(SIM_MODELS) $(RTL_FILES) $(BENCH_FILES) 2>&1 | tee $(DIRECTED_DIR)/build.log
@@ -327,10 +404,11 @@ directed: counter-tb regfile-tb regfile-mutants
 COUNTER_DIR   := $(BUILD)/counter_tb
 COUNTER_FILES := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
                  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-                 rtl/drtx_clock_gate.sv rtl/drtx_sync.sv rtl/drtx_event_counter.sv \
-                 rtl/drtx_status_transfer.sv tb/drtx_check_pkg.sv tb/drtx_counter_tb.sv
+                 $(addprefix $(SOURCE_DIR)/,rtl/drtx_clock_gate.sv rtl/drtx_sync.sv \
+                 rtl/drtx_event_counter.sv rtl/drtx_status_transfer.sv \
+                 tb/drtx_check_pkg.sv tb/drtx_counter_tb.sv)
 
-counter-tb:
+counter-tb: $(SOURCES_READY)
 	@mkdir -p $(COUNTER_DIR)
 	$(call sim_verilate,drtx_counter_tb,$(COUNTER_DIR)/obj,1ns/1ps) \
 	  $(COUNTER_FILES) 2>&1 | tee $(COUNTER_DIR)/build.log
@@ -341,31 +419,31 @@ counter-tb:
 
 # Register file alone, counter halves and their latch
 REGFILE_DIR := $(BUILD)/regfile_tb
-REGFILE_RTL := rtl/drtx_regfile.sv
+REGFILE_RTL := $(SOURCE_DIR)/rtl/drtx_regfile.sv
 
 .PHONY: regfile-tb regfile-mutants
-regfile-tb:
+regfile-tb: $(SOURCES_READY)
 	@mkdir -p $(REGFILE_DIR)
 	$(call sim_verilate,drtx_regfile_tb,$(REGFILE_DIR)/obj,1ns/1ps) \
-	  $(REGFILE_RTL) tb/drtx_check_pkg.sv tb/drtx_regfile_tb.sv 2>&1 | tee $(REGFILE_DIR)/build.log
+	  $(REGFILE_RTL) $(SOURCE_DIR)/tb/drtx_check_pkg.sv $(SOURCE_DIR)/tb/drtx_regfile_tb.sv 2>&1 | tee $(REGFILE_DIR)/build.log
 	$(REGFILE_DIR)/obj/drtx_regfile_tb | tee $(REGFILE_DIR)/run.log
 	if ! grep -qx 'BENCH PASS' $(REGFILE_DIR)/run.log || grep -q 'BENCH FAIL' $(REGFILE_DIR)/run.log; then \
 	  exit 1; \
 	fi
 
 # Each stuck-at of a counter's latch condition must fail the testbench
-regfile-mutants:
-	BENCH_MAKE="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))" \
-	  scripts/mutant_regfile.sh rtl/drtx_regfile.sv $(REGFILE_DIR)/mutants
+regfile-mutants: $(SOURCES_READY)
+	BENCH_MAKE="$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LAYOUT=$(LAYOUT)" \
+	  scripts/mutant_regfile.sh $(REGFILE_RTL) $(REGFILE_DIR)/mutants
 
 # ============================================================================
 # Scan and four-state checks
 # ============================================================================
 
 .PHONY: scan-sim xcheck
-scan-sim: $(PLACE_DIR)/$(TOP).def
+scan-sim: $(if $(filter eco,$(LAYOUT)),$(FINAL_DIR)/$(TOP).gds $(SCAN_CHAINS),$(PLACE_DIR)/$(TOP).def)
 	SIM="$(call sim_gates,drtx_scan_shift_tb)" scripts/scan_shift_sim.sh \
-	  $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.rpt $(BUILD)/scan_sim
+	  $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD)/scan_sim
 
 xcheck: $(SYNTH_NETLIST)
 	SIM="$(call sim_gates,drtx_x_check_tb)" scripts/x_check.sh $(BUILD)/xcheck $(SYNTH_NETLIST)
@@ -398,15 +476,15 @@ equiv: $(PLACE_DIR)/$(TOP).def
 # proved equal to the engine from reset: make mutant-proof MUTANT=element_last
 MUTANT     ?= element_last
 MUTANT_DIR := $(BUILD)/mutant_proof/$(MUTANT)
-ENGINE_RTL := rtl/drtx_sync.sv rtl/drtx_clock_gate.sv
+ENGINE_RTL := $(SOURCE_DIR)/rtl/drtx_sync.sv $(SOURCE_DIR)/rtl/drtx_clock_gate.sv
 
 .PHONY: mutant-proof
-mutant-proof:
+mutant-proof: $(SOURCES_READY)
 	rm -rf $(MUTANT_DIR)
 	mkdir -p $(MUTANT_DIR)/in
-	tclsh scripts/mutant_bist_engine.tcl $(MUTANT) $(MUTANT_DIR)
+	tclsh scripts/mutant_bist_engine.tcl $(MUTANT) $(MUTANT_DIR) $(SOURCE_DIR)/rtl/drtx_bist_engine.sv
 	$(call synth_reference,mutant_golden,$(MUTANT_DIR)/in/ref.v,$(ENGINE_RTL) \
-	  rtl/drtx_bist_engine.sv $(MUTANT_DIR)/mutant_golden.sv) 2>&1 | tee $(MUTANT_DIR)/reference.log
+	  $(SOURCE_DIR)/rtl/drtx_bist_engine.sv $(MUTANT_DIR)/mutant_golden.sv) 2>&1 | tee $(MUTANT_DIR)/reference.log
 	$(call synth_block,mutant_candidate,$(MUTANT_DIR)/in/net.v,$(ENGINE_RTL) \
 	  $(MUTANT_DIR)/mutant_engine.sv $(MUTANT_DIR)/mutant_candidate.sv) 2>&1 | tee $(MUTANT_DIR)/synth.log
 	sed -e 's|@KIT_REF@|$(KIT_REF)|g' $(MUTANT_JOB) > $(MUTANT_DIR)/job.yaml
@@ -416,11 +494,17 @@ mutant-proof:
 # Sign-off
 # ============================================================================
 
-.PHONY: early signoff
+.PHONY: early signoff signoff-level
 early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
 
-signoff: final views reports scan-sim xcheck check-clock-tree check-tm2 directed mutant-proof pins drop-maps bist-power
+# Both layouts from a clean checkout, the release first, since the ECO
+# starts from its database
+signoff:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LAYOUT=release signoff-level
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LAYOUT=eco signoff-level
+
+signoff-level: final views reports scan-sim xcheck check-clock-tree check-tm2 directed mutant-proof pins drop-maps bist-power picture
 	signoff run $(SIGNOFF)
 
 # The kit's extra rules take hours on one core, so they run apart from
@@ -434,11 +518,35 @@ gds-compare: $(FINAL_DIR)/$(TOP).gds
 
 .PHONY: drc-full-deck bist-power
 drc-full-deck: final
-	signoff run signoff/drtx_full_deck.toml --only drc -j 6 --out $(BUILD)/full_deck
+	signoff run $(FULL_DECK) --only drc -j 6 --out $(BUILD)/full_deck
 
 bist-power: final
-	$(MAKE) --no-print-directory drop-maps IR_CONFIG=signoff/drtx_bist_power.toml \
-	  IR_DIR=$(BUILD)/bist_power DROP_STEM=doc/drop_bist
+	$(MAKE) --no-print-directory drop-maps LAYOUT=$(LAYOUT) IR_CONFIG=$(BIST_POWER) \
+	  IR_DIR=$(BUILD)/bist_power DROP_STEM=$(DOC_OUT)/drop_bist
+
+# ============================================================================
+# Release 1.1 ECO sources
+# ============================================================================
+
+# The released RTL and testbench stay as they are. The ECO's patches are
+# applied, in the order of their names, to a copy of both.
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+$(ECO_BUILD)/stamps/sources.sha: FORCE
+	$(call content_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES),eco)
+
+$(ECO_SRC)/applied.txt: $(ECO_BUILD)/stamps/sources.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch < $$patch; \
+	  echo $$patch >> $@.new; \
+	done
+	mv $@.new $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/applied.txt
 
 # ============================================================================
 # Models and CI

@@ -2,13 +2,13 @@
 # mutant_bist_engine.tcl  Mutated BIST engine copy for an equivalence proof
 # ============================================================================
 
-# Usage: tclsh scripts/mutant_bist_engine.tcl NAME OUT_DIR
+# Usage: tclsh scripts/mutant_bist_engine.tcl NAME OUT_DIR [ENGINE_SOURCE]
 
-if {[llength $argv] != 2} {
-  puts stderr "usage: mutant_bist_engine.tcl NAME OUT_DIR"
+if {[llength $argv] ni {2 3}} {
+  puts stderr "usage: mutant_bist_engine.tcl NAME OUT_DIR \[ENGINE_SOURCE\]"
   exit 2
 }
-lassign $argv name out_dir
+lassign $argv name out_dir engine_source
 
 # ============================================================================
 # Mutants
@@ -62,7 +62,10 @@ set edits [dict get $mutants $name edits]
 # ============================================================================
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set handle [open [file join $root rtl drtx_bist_engine.sv] r]
+if {$engine_source eq ""} {
+  set engine_source [file join $root rtl drtx_bist_engine.sv]
+}
+set handle [open $engine_source r]
 set source [read $handle]
 close $handle
 
@@ -81,7 +84,7 @@ proc count_matches {text part} {
 foreach {old new} $edits {
   set count [count_matches $source $old]
   if {$count != 1} {
-    puts stderr "Error: mutant $name edit matches $count times in rtl/drtx_bist_engine.sv"
+    puts stderr "Error: mutant $name edit matches $count times in $engine_source"
     exit 1
   }
   set source [string map [list $old $new] $source]

@@ -2,7 +2,7 @@
 # drtx.toml  Trieste-DRTX sign-off configuration
 # ==============================================================================
 
-include = "signoff/drtx_common.toml"
+include = ["signoff/drtx_common.toml", "signoff/drtx_release.toml"]
 
 # ------------------------------------------------------------------------------
 # Decks

@@ -2,7 +2,7 @@
 # drtx_bist_power.toml  Power and static drop at BIST activity
 # ==============================================================================
 
-include = "signoff/drtx_common.toml"
+include = ["signoff/drtx_common.toml", "signoff/drtx_release.toml"]
 name    = "drtx"
 
 # Engine A's march on lane 0: four SRAMs written or read every adc_clk cycle

@@ -3,12 +3,6 @@
 # ==============================================================================
 
 include = "signoff/drtx.limits.toml"
-design  = "design.json"
-
-[files]
-synth = "build/drtx/synth/drtx_chip.v"
-def   = "build/drtx/final/drtx_chip.def"
-gds   = "build/drtx/final/drtx_chip.gds"
 
 # ------------------------------------------------------------------------------
 # Views
@@ -58,14 +52,6 @@ sdc  = ["constraints/drtx_shift.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/drtx_bist.sdc"]
-
-# ------------------------------------------------------------------------------
-# Macros
-# ------------------------------------------------------------------------------
-
-[[macro]]
-name  = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
-model = ["tb/drtx_sram_model.sv"]
 
 # ------------------------------------------------------------------------------
 # Inserted logic
@@ -145,16 +131,3 @@ reason = "BIST result, held once the engine stops and read on its synchronized d
 [[timing.macro_pin]]
 name   = ["u_pad_lane0_clk*/pad", "u_pad_lane1_clk*/pad", "u_pad_lane0_data_*/pad", "u_pad_lane1_data_*/pad", "u_pad_ring_sdo*/pad"]
 reason = "the board's 5 pF load is above the 30 mA output pad's Liberty capacitance limit of 2.6 pF, though inside its delay tables"
-
-# ------------------------------------------------------------------------------
-# Further runs of the testbench
-# ------------------------------------------------------------------------------
-
-# A coupling fault that only the March C- element order finds, and a reset of
-# each data-path domain during a BIST run
-[[extra_bench]]
-top      = "drtx_tb"
-files    = ["tb/drtx_check_pkg.sv", "tb/drtx_model_pkg.sv", "tb/drtx_lane_monitor.sv", "tb/drtx_tb.sv"]
-plusargs = ["+test=bist +sram_fault=B_coupling +sram_lane=1",
-            "+test=bist_reset +reset_side=adc",
-            "+test=bist_reset +reset_side=line"]
