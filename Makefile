@@ -32,6 +32,7 @@ BUILD        := $(RELEASE_BUILD)
 DESIGN_JSON  := design.json
 SOURCE_DIR   := .
 SIGNOFF      := signoff/drtx.toml
+SIGNOFF_NAME := drtx
 BIST_POWER   := signoff/drtx_bist_power.toml
 FULL_DECK    := signoff/drtx_full_deck.toml
 FLOW_VARIANT := base
@@ -41,6 +42,7 @@ BUILD        := $(ECO_BUILD)
 DESIGN_JSON  := design_eco.json
 SOURCE_DIR   := $(ECO_SRC)
 SIGNOFF      := signoff/drtx_eco.toml
+SIGNOFF_NAME := drtx_eco
 BIST_POWER   := signoff/drtx_eco_bist_power.toml
 FULL_DECK    := signoff/drtx_eco_full_deck.toml
 FLOW_VARIANT := eco
@@ -281,7 +283,7 @@ drop-maps: $(FINAL_DIR)/$(TOP).gds
 VIEW_CORNERS := slow typ fast
 VIEW_MODES   := func shift bist
 VIEW_SPEF    := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).spef)
-VIEW_LIB     := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib)
+VIEW_LIB     := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(mode)_$(corner).lib))
 VIEW_SDC     := $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/$(TOP)_$(mode).sdc)
 VIEW_SCRIPTS := scripts/chip_views.tcl scripts/write_views.tcl
 
@@ -298,19 +300,26 @@ $(VIEW_DIR)/$(TOP)_%.sdc: constraints/drtx_%.sdc $(VIEW_DIR)/$(TOP).v scripts/wr
 	  $(STA_EXE) -exit scripts/write_mode_sdc.tcl > $(VIEW_DIR)/write_$*_sdc.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(VIEW_DIR)/write_$*_sdc.log; exit 1; }
 
-# Timing views are written one corner a session, from an SDC without the
-# driving cells, which name the slow library. With several corners loaded,
-# the fast view would get the slow clock-to-output. Each corner is timed
-# on its own parasitics.
-$(VIEW_LIB) $(VIEW_DIR)/$(TOP).lef &: $(FINAL_DIR)/$(TOP).gds $(VIEW_SPEF)
-	cp $(ORFS_RESULTS)/6_final.odb $(ORFS_RESULTS)/6_views.odb
-	grep -v '^set_driving_cell' $(ORFS_RESULTS)/6_final.sdc > $(ORFS_RESULTS)/6_views.sdc
-	for corner in $(VIEW_CORNERS); do \
-	  cp $(VIEW_DIR)/$(TOP)_$$corner.spef $(ORFS_RESULTS)/6_views.spef; \
-	  $(ORFS) do-generate_abstract ABSTRACT_SOURCE=6_views CORNERS=$$corner; \
-	  cp $(ORFS_RESULTS)/$(TOP)_$$corner.lib $(VIEW_DIR)/$(TOP)_$$corner.lib; \
-	done
-	cp $(ORFS_RESULTS)/$(TOP).lef $(VIEW_DIR)/$(TOP).lef
+# One timing view for each mode and corner, each in a session of its own
+# with one corner loaded, from the mode's sign-off SDC on the corner's
+# parasitics. With several corners loaded, the fast view would get the slow
+# clock-to-output.
+$(VIEW_DIR)/$(TOP)_%.lib: $(VIEW_SPEF) scripts/write_mode_liberty.tcl scripts/chip_views.tcl \
+                          $(wildcard constraints/*.sdc)
+	mode=$(word 1,$(subst _, ,$*)); corner=$(word 2,$(subst _, ,$*)); \
+	VIEW_ROOT=$(CURDIR) VIEW_TOP=$(TOP) VIEW_MODE=$$mode VIEW_CORNER=$$corner \
+	  VIEW_DEF=$(FINAL_DIR)/$(TOP).def VIEW_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef VIEW_LIB=$@ \
+	  $(OPENROAD_EXE) -no_splash -threads 4 -exit scripts/write_mode_liberty.tcl \
+	  > $(VIEW_DIR)/write_$*_lib.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(VIEW_DIR)/write_$*_lib.log; exit 1; }
+	@test -s $@
+
+$(VIEW_DIR)/$(TOP).lef: $(FINAL_DIR)/$(TOP).gds scripts/write_abstract_lef.tcl
+	@mkdir -p $(VIEW_DIR)
+	VIEW_DB=$(ORFS_RESULTS)/6_final.odb VIEW_LEF=$@ \
+	  $(OPENROAD_EXE) -no_splash -exit scripts/write_abstract_lef.tcl > $(VIEW_DIR)/write_lef.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(VIEW_DIR)/write_lef.log; exit 1; }
+	@test -s $@
 
 $(VIEW_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).gds
 	@mkdir -p $(VIEW_DIR)
@@ -322,8 +331,8 @@ VIEW_FILES := $(VIEW_DIR)/$(TOP).gds $(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v
 # Each view is read back by the tool a user reads it with
 .PHONY: views
 views: $(VIEW_FILES)
-	STA="$(STA_EXE)" ROUTER="$(OPENROAD_EXE)" scripts/read_views.sh $(VIEW_DIR) $(TOP) \
-	  $(FINAL_DIR)/$(TOP).def $(VIEW_DIR)/read_back
+	STA="$(STA_EXE)" ROUTER="$(OPENROAD_EXE)" MODES="$(VIEW_MODES)" CORNERS="$(VIEW_CORNERS)" \
+	  scripts/read_views.sh $(VIEW_DIR) $(TOP) $(FINAL_DIR)/$(TOP).def $(VIEW_DIR)/read_back
 
 # ============================================================================
 # Timing reports
@@ -344,12 +353,13 @@ $(REPORT_DIR)/%/summary.rpt: $(VIEW_SPEF) scripts/timing_reports.tcl scripts/chi
 	@test -s $@
 
 # Three sessions go side by side. The worst slacks must agree with the
-# recorded sign-off figures, and the excerpts go into the documents.
+# recorded sign-off figures, and the worst paths of each mode go into the
+# documents in full.
 .PHONY: reports
 reports: $(VIEW_SPEF)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j 3 $(REPORT_SUMMARIES)
 	@mkdir -p $(DOC_OUT)
-	python3 scripts/timing_excerpts.py $(REPORT_DIR) runs/signoff.csv $(DOC_OUT)/timing_excerpts.rst
+	python3 scripts/timing_excerpts.py $(REPORT_DIR) runs/signoff.csv $(SIGNOFF_NAME) $(DOC_OUT)/timing_excerpts.rst
 
 # ============================================================================
 # Simulation

@@ -120,8 +120,8 @@ as the sign-off command reports them.
    * - T1
      - Found by a directed run: a reset of a data-path domain during a march drops BIST_EN in the cycle after an access, which the macro's rule of quiet cycles forbids
      - minor
-     - No change to the logic: the run is void and the lane's SRAM contents are not read before they are written again. The Interface Specification (Table 9) states it, and the wrapper's assertion is disabled while its domain is in reset
-     - ``+test=bist_reset +reset_side=adc`` and ``+reset_side=line``
+     - Release 1.1, by ECO: BIST_EN passes through a register on the engine's free clock, so a reset clears the memory enables at once and BIST_EN one edge later (Interface Specification, section 8 and Table 9). The reset's minimum length is unchanged. The wrapper's assertion now holds in reset, and the SRAM model checks the rule at every macro's pins
+     - ``+test=bist_reset +reset_side=adc`` and ``+reset_side=line``: both fail on the release 1.0 RTL and pass on release 1.1 (run eco 01)
 
 Three mutants of the sign-off draw survive. One of the register file
 (read_now stuck at 1 in the DISCARDS1 latch condition) shows only once a

@@ -74,7 +74,11 @@ so the domain's registers first load at the third edge. Every
 clock must run during a reset. Each reset pin must be held low for at least
 four ring_clk periods (160 ns at 25 MHz), which is long enough for the other
 two domains to see it through their synchronizers. The same length applies
-when two or three resets are asserted together.
+when two or three resets are asserted together. A reset of the ADC or line
+domain during a BIST run must also span two rising edges of that domain's
+clock, so that BIST_EN falls after a quiet cycle (section 8). Four ring_clk
+periods hold at least 16 edges of each data clock, so the minimum length is
+unchanged.
 
 Table 2 gives what a reset of one domain alone does.
 
@@ -418,6 +422,15 @@ most 45,000 cycles of each data clock plus 100 ring_clk periods.
 Lanes enabled during a run start storing at the first group boundary after the
 run ends, with the discontinuity flag.
 
+Each SRAM port is switched between its functional and BIST inputs by its
+BIST_EN pin. The macro allows no access, by either memory enable, at the
+rising edge before or the rising edge after a change of BIST_EN. An engine
+raises BIST_EN at least two cycles before its first access of a lane and
+lowers it at least two cycles after its last, so the rule holds in a run. BIST_EN passes through a
+register on the engine's data clock, which runs in reset, so when a reset
+stops a march the memory enables fall at once and BIST_EN falls at the next
+rising edge, with no access at either edge.
+
 9 Test modes
 ============
 
@@ -462,10 +475,13 @@ resource.
                                                      for the synchronized hold to be low.
    Reset of a data-path domain during a transfer     The transfer is repeated after that domain leaves reset.
    Command with a wrong check                        Ignored; response bit 31 set.
-   Reset of a data-path domain during a BIST run     The run's pass and fail bits are not valid, and the run
-                                                     must be requested again. The engine of that domain stops
-                                                     at once, so the SRAMs under test are left with undefined
-                                                     contents, which no later read uses before a write.
+   Reset of a data-path domain during a BIST run     The engine of that domain stops at once. Its memory
+                                                     enables fall with the reset, and BIST_EN falls at the
+                                                     next rising edge of the domain's clock (section 8). The
+                                                     run's pass and fail bits are not valid, and the run must
+                                                     be requested again. The SRAMs under test are left with
+                                                     undefined contents, which no later read uses before a
+                                                     write.
    Hold that rises as a frame ends                   The frame is sent again unless the hold was seen after the
                                                      commit (section 6.4).
    ================================================= ===========================================================

@@ -33,7 +33,7 @@
    localparam int WORDS     = 1024;
    localparam int FAULT_BIT = 13;
  
-@@ -185,4 +204,56 @@
+@@ -185,4 +204,63 @@
    assign A_DOUT = (read_a & ~stuck_mask_a) | stuck_value_a;
    assign B_DOUT = (read_b & ~stuck_mask_b) | stuck_value_b;
  
@@ -44,21 +44,27 @@
 +  // At an edge of the port's clock where BIST_EN differs from the previous
 +  // edge, MEN and BIST_MEN must be low at both edges (access is MEN or
 +  // BIST_MEN). A change from or to an unknown level is not checked, so a
-+  // four-state start does not report.
-+  string instance_name;
-+  logic  bist_en_last_a;
-+  logic  bist_en_last_b;
-+  logic  access_last_a;
-+  logic  access_last_b;
-+  bit    sampled_a = 1'b0;
-+  bit    sampled_b = 1'b0;
++  // four-state start does not report. An edge at time zero sees the
++  // power-up state before any reset has acted, so no comparison starts
++  // from it.
++  string       instance_name;
++  logic        bist_en_last_a;
++  logic        bist_en_last_b;
++  logic        access_last_a;
++  logic        access_last_b;
++  bit          sampled_a;
++  bit          sampled_b;
++  int unsigned warnings_a;
++  int unsigned warnings_b;
 +
 +  initial
 +    instance_name = $sformatf("%m");
 +
++  // Scan shift toggles BIST_EN freely, so without a reporter only the first
++  // violation of each port is shown.
 +  function automatic void check_quiet(input string port, input logic bist_en,
 +                                      input logic access, input logic bist_en_last,
-+                                      input logic access_last);
++                                      input logic access_last, inout int unsigned warnings);
 +    string message;
 +    if ($isunknown({bist_en, bist_en_last}) || bist_en == bist_en_last)
 +      return;
@@ -69,24 +75,25 @@
 +                        access_last);
 +    if (drtx_sram_report_pkg::reporter != null)
 +      drtx_sram_report_pkg::reporter.report(message);
-+    else
-+      $warning("%s", message);
++    else if (warnings == 0)
++      $warning("%s (later violations of this port are not shown)", message);
++    warnings++;
 +  endfunction
 +
 +  always @(posedge A_CLK) begin
 +    if (sampled_a)
-+      check_quiet("A", A_BIST_EN, A_MEN | A_BIST_MEN, bist_en_last_a, access_last_a);
-+    bist_en_last_a = A_BIST_EN;
-+    access_last_a  = A_MEN | A_BIST_MEN;
-+    sampled_a      = 1'b1;
++      check_quiet("A", A_BIST_EN, A_MEN | A_BIST_MEN, bist_en_last_a, access_last_a, warnings_a);
++    bist_en_last_a <= A_BIST_EN;
++    access_last_a  <= A_MEN | A_BIST_MEN;
++    sampled_a      <= $realtime > 0.0;
 +  end
 +
 +  always @(posedge B_CLK) begin
 +    if (sampled_b)
-+      check_quiet("B", B_BIST_EN, B_MEN | B_BIST_MEN, bist_en_last_b, access_last_b);
-+    bist_en_last_b = B_BIST_EN;
-+    access_last_b  = B_MEN | B_BIST_MEN;
-+    sampled_b      = 1'b1;
++      check_quiet("B", B_BIST_EN, B_MEN | B_BIST_MEN, bist_en_last_b, access_last_b, warnings_b);
++    bist_en_last_b <= B_BIST_EN;
++    access_last_b  <= B_MEN | B_BIST_MEN;
++    sampled_b      <= $realtime > 0.0;
 +  end
 +
  endmodule

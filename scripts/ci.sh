@@ -38,6 +38,11 @@ step regfile_tb make regfile-tb regfile-mutants
 step function signoff run signoff/drtx.toml --only "${CI_FUNCTION_CHECKS:-lock,design,bench,mutants,coverage}" -j 8 \
   --out "$LOG_DIR/signoff_function"
 
+# Release 1.1: the patched copy of the sources and its testbench
+step eco_sources make eco-sources
+step eco_function signoff run signoff/drtx_eco.toml --only lock,design,bench -j 8 \
+  --out "$LOG_DIR/signoff_eco_function"
+
 # ==============================================================================
 # Flow through global placement
 # ==============================================================================

@@ -10,9 +10,11 @@ top=$2
 def=$3
 out=$4
 
-# The timer and the layout tool come from the Makefile
+# Tools, modes and corners come from the Makefile
 : "${STA:?STA must hold the static timer command}"
 : "${ROUTER:?ROUTER must hold the layout tool command}"
+: "${MODES:?MODES must list the modes of the views}"
+: "${CORNERS:?CORNERS must list the corners of the views}"
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 export READ_ROOT=$root READ_VIEWS=$views READ_TOP=$top READ_OUT=$out
@@ -45,7 +47,7 @@ check() {
 # Netlist and parasitics
 # ============================================================================
 
-for corner in slow typ fast; do
+for corner in $CORNERS; do
   READ_PART=netlist READ_CORNER=$corner check netlist_$corner $STA -exit "$root/scripts/read_views.tcl"
 done
 if [[ ! -s $out/ports.txt ]]; then
@@ -65,28 +67,47 @@ check gds klayout -b -r "$root/scripts/read_views_gds.py" \
 # Constraints of each mode
 # ============================================================================
 
-for mode in func shift bist; do
-  READ_PART=mode READ_MODE=$mode READ_CORNER=slow check sdc_$mode $STA -exit "$root/scripts/read_views.tcl"
+for mode in $MODES; do
+  READ_PART=mode READ_MODE=$mode READ_CORNER=${CORNERS%% *} check sdc_$mode $STA -exit "$root/scripts/read_views.tcl"
 done
 
 # ============================================================================
-# Liberty of each corner
+# Liberty of each mode and corner
 # ============================================================================
 
-for corner in slow typ fast; do
-  READ_PART=model READ_CORNER=$corner check lib_$corner $STA -exit "$root/scripts/read_views.tcl"
+for mode in $MODES; do
+  for corner in $CORNERS; do
+    READ_PART=model READ_MODE=$mode READ_CORNER=$corner check lib_${mode}_$corner $STA -exit "$root/scripts/read_views.tcl"
+  done
+done
+
+# A timing view that the build no longer writes, such as one of an earlier
+# release, must not be handed off beside the others
+libs=" "
+for mode in $MODES; do
+  for corner in $CORNERS; do
+    libs+="$views/${top}_${mode}_$corner.lib "
+  done
+done
+for lib in "$views/$top"_*.lib; do
+  if [[ -e $lib && $libs != *" $lib "* ]]; then
+    echo "READ FAIL $lib is no view of this build"
+    failed=1
+  fi
 done
 
 # One corner a session keeps the fast view's clock-to-output its own. It
-# must come out well below the slow one.
-read -r slow fast < <(awk '/^CLOCK TO OUTPUT slow/ { slow = $5 } /^CLOCK TO OUTPUT fast/ { fast = $5 }
-  END { print slow, fast }' "$out"/lib_*.log)
-if [[ -z $slow || -z $fast ]] || ! awk -v slow="$slow" -v fast="$fast" 'BEGIN { exit !(fast < 0.8 * slow) }'; then
-  echo "READ FAIL clock-to-output of lane0_data[0] is ${fast:-none} ns at fast against ${slow:-none} ns at slow"
-  failed=1
-else
-  echo "READ PASS clock-to-output of lane0_data[0]: $fast ns at fast, $slow ns at slow"
-fi
+# must come out well below the slow one in every mode.
+for mode in $MODES; do
+  read -r slow fast < <(awk -v mode="$mode" '/^CLOCK TO OUTPUT/ && $4 == mode { delay[$5] = $7 }
+    END { print ("slow" in delay ? delay["slow"] : "none"), ("fast" in delay ? delay["fast"] : "none") }' "$out"/lib_*.log)
+  if [[ $slow == none || $fast == none ]] || ! awk -v slow="$slow" -v fast="$fast" 'BEGIN { exit !(fast < 0.8 * slow) }'; then
+    echo "READ FAIL $mode clock-to-output of lane0_data[0] is $fast ns at fast against $slow ns at slow"
+    failed=1
+  else
+    echo "READ PASS $mode clock-to-output of lane0_data[0]: $fast ns at fast, $slow ns at slow"
+  fi
+done
 
 if [[ $failed -ne 0 ]]; then
   echo "View read-back FAILED"

@@ -36,6 +36,18 @@ proc link_netlist {} {
   }
 }
 
+# Nominal voltage and temperature from a library's header
+proc operating_point {file} {
+  set channel [open $file]
+  set text [read $channel 20000]
+  close $channel
+  if {[regexp {nom_voltage\s*:\s*([-0-9.]+)} $text -> voltage]
+      && [regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> temperature]} {
+    return [format "%.2f V and %.0f C" $voltage $temperature]
+  }
+  return none
+}
+
 # Ports of the netlist, one bit a line
 proc port_list {} {
   set names {}
@@ -144,16 +156,39 @@ if {$part eq "netlist"} {
   }
 
 # ============================================================================
-# Liberty view of one corner
+# Liberty view of one mode and corner
 # ============================================================================
 
 } elseif {$part eq "model"} {
-  set lib $views/${top}_$corner.lib
+  set mode $::env(READ_MODE)
+  set lib $views/${top}_${mode}_$corner.lib
+  set sdc $views/${top}_$mode.sdc
   if {![file exists $lib] || [catch {read_liberty $lib} message]} {
     fault "$lib cannot be read"
+  } elseif {[get_libs -quiet ${top}_${mode}_$corner] eq ""} {
+    fault "$lib holds no library ${top}_${mode}_$corner"
   } elseif {[get_lib_cells -quiet */$top] eq ""} {
     fault "$lib has no cell $top"
+  } elseif {![file exists $sdc]} {
+    fault "$sdc is missing"
   } else {
+    # The model's operating point must be the one of its corner's cells
+    set point [operating_point $lib]
+    set cells [operating_point [lindex [dict get $timing_libs $corner] 0]]
+    if {$point eq "none" || $point ne $cells} {
+      fault "$lib is timed at $point, the $corner cells at $cells"
+    }
+
+    # Ports that the mode holds constant
+    set channel [open $sdc]
+    set held {}
+    foreach line [split [read $channel] \n] {
+      if {[regexp {^set_case_analysis \S+ \[get_ports \{([^\}]+)\}\]$} $line -> names]} {
+        lappend held {*}$names
+      }
+    }
+    close $channel
+
     # The cell's pins must be the netlist's ports. Buses are listed by bit.
     set file [open $out/ports.txt]
     set ports [split [string trim [read $file]] \n]
@@ -196,7 +231,7 @@ if {$part eq "netlist"} {
       }
       dict set directions $bus $direction
     }
-    set file [open $out/board_$corner.v w]
+    set file [open $out/board_${mode}_$corner.v w]
     puts $file "module board ([join [dict keys $widths] {, }]);"
     dict for {bus width} $widths {
       set range [expr {$width > 0 ? "\[[expr {$width - 1}]:0\] " : ""}]
@@ -205,12 +240,13 @@ if {$part eq "netlist"} {
     puts $file "  $top chip ([join [lmap bus [dict keys $widths] { format .%s(%s) $bus $bus }] {, }]);"
     puts $file "endmodule"
     close $file
-    read_verilog $out/board_$corner.v
+    read_verilog $out/board_${mode}_$corner.v
     link_design board
 
     # A pin that the bus declares but whose own group is lost still exists,
-    # without arcs, so each pin must carry an arc of the model. The wire
-    # from the board counts as one edge of an input.
+    # without arcs, so each pin must carry an arc of the model. A port that
+    # the mode holds must carry none. The wire from the board counts as one
+    # edge of an input.
     foreach pin [get_pins chip/*] {
       set edges [expr {[llength [get_timing_edges -from $pin]] + [llength [get_timing_edges -to $pin]]}]
       if {[get_property $pin direction] eq "output"} {
@@ -218,22 +254,35 @@ if {$part eq "netlist"} {
       } else {
         incr edges -1
       }
-      if {$edges < 1} {
+      set name [get_property $pin lib_pin_name]
+      if {$name in $held && $edges > 0} {
+        fault "[get_full_name $pin] is held in $mode but has a timing arc in $lib"
+      } elseif {$name ni $held && $edges < 1} {
         fault "[get_full_name $pin] has no timing arc in $lib"
       }
     }
 
-    create_clock -name line_clk -period 10 [get_ports line_clk]
-    set_load 5.0 [get_ports {lane0_data[0]}]
-    set_output_delay 0 -clock line_clk [get_ports {lane0_data[0]}]
-    set ends [find_timing_paths -to [get_ports {lane0_data[0]}] -path_delay max]
-    if {[llength $ends] != 1} {
-      fault "no clock-to-output arc from line_clk to lane0_data\[0\] in $lib"
+    # The clock of the lane data pin differs by mode
+    set data [get_pins {chip/lane0_data[0]}]
+    set clocks [lsort -unique [lmap edge [get_timing_edges -to $data] {
+      get_property [get_property $edge from_pin] lib_pin_name
+    }]]
+    if {[llength $clocks] != 1} {
+      fault "lane0_data\[0\] has arcs from {$clocks} in $lib, not from one clock"
     } else {
-      set delay [expr {10.0 - [get_property [lindex $ends 0] slack]}]
-      puts [format "CLOCK TO OUTPUT %s %.4f" $corner $delay]
-      if {$faults == 0} {
-        puts "READ PASS $corner Liberty: cell $top, [llength $pins] pins, each with an arc"
+      create_clock -name $clocks -period 10 [get_ports $clocks]
+      set_load 5.0 [get_ports {lane0_data[0]}]
+      set_output_delay 0 -clock $clocks [get_ports {lane0_data[0]}]
+      set ends [find_timing_paths -to [get_ports {lane0_data[0]}] -path_delay max]
+      if {[llength $ends] != 1} {
+        fault "no clock-to-output arc from $clocks to lane0_data\[0\] in $lib"
+      } else {
+        set delay [expr {10.0 - [get_property [lindex $ends 0] slack]}]
+        puts [format "CLOCK TO OUTPUT %s %s %s %.4f" $mode $corner $clocks $delay]
+        if {$faults == 0} {
+          puts "READ PASS $mode $corner Liberty: cell $top, [llength $pins] pins, each with an arc\
+            but the held [lsort $held], at $point"
+        }
       }
     }
   }

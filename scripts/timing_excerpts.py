@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # ============================================================================
-# timing_excerpts.py  Slack table and worst-path excerpts of every mode
+# timing_excerpts.py  Slack table and worst paths of every mode
 # ============================================================================
 
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -16,6 +17,24 @@ TOLERANCE_NS = 0.005
 
 COLUMNS = ["mode", "corner", "setup_wns", "setup_tns", "setup_fail", "hold_wns",
            "hold_tns", "hold_fail", "slew", "cap", "fanout", "ports"]
+
+# ============================================================================
+# Path reports
+# ============================================================================
+
+# Paths are printed with three digits, so a slack agrees with the summary's
+# six when it is off by half the last digit at most
+PATH_DIGIT_NS = 0.0005
+
+PATH_FIELDS = ["Fanout", "Cap", "Slew", "Delay", "Time"]
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
+PIN = re.compile(r"(\S+) \(([^()\s]+)\)")
+CLOCK_EDGE = re.compile(r"clock \S+ \((?:rise|fall) edge\)")
+STEP = re.compile(
+    r"clock \S+ \((?:rise|fall) edge\)|clock source latency|clock network delay \(propagated\)"
+    r"|clock uncertainty|clock reconvergence pessimism|library (?:setup|hold|recovery|removal) time"
+    r"|clock gating (?:setup|hold) time|(?:input|output) external delay|max_delay|min_delay"
+    r"|data arrival time|data required time|slack \((?:MET|VIOLATED)\)")
 
 
 def fail(message):
@@ -35,19 +54,156 @@ def read_summary(path):
     return lines[0], lines[1], row
 
 
-def first_path(path):
-    """Header lines and slack line of the first path of a report."""
-    if not path.is_file():
-        fail(f"{path} is missing")
-    lines = path.read_text().splitlines()
-    try:
-        start = next(number for number, line in enumerate(lines) if line.startswith("Startpoint:"))
-        end = next(number for number in range(start, len(lines)) if lines[number].startswith("Path Type:"))
-        slack = next(lines[number] for number in range(end, len(lines)) if lines[number].rstrip().endswith(")")
-                     and "slack (" in lines[number])
-    except StopIteration:
-        fail(f"cannot find a whole path in {path}")
-    return lines[start:end + 1] + ["...", slack]
+class PathReport:
+    """First path of a report in full_clock_expanded format, row by row."""
+
+    def __init__(self, path):
+        self.path = path
+        if not path.is_file():
+            fail(f"{path} is missing")
+        self.lines = path.read_text().splitlines()
+        self.number = next((number for number, line in enumerate(self.lines)
+                            if line.startswith("Startpoint:")), None)
+        if self.number is None:
+            fail(f"{path} holds no path")
+        self.first = self.number
+        self.startpoint = self.point("Startpoint")
+        self.endpoint = self.point("Endpoint")
+        self.field("Path Group")
+        self.kind = self.field("Path Type")
+        self.expect(lambda line: line == "", "a blank line after the header")
+        self.columns = self.column_header()
+        self.expect(lambda line: set(line) == {"-"}, "the rule under the column header")
+        self.launch = self.rows("data arrival time")
+        self.expect(lambda line: line == "", "a blank line after the data arrival time")
+        self.capture = self.rows("data required time")
+        self.expect(lambda line: set(line) == {"-"}, "the rule under the required time")
+        required = self.row(self.next_line("the required time"))
+        arrival = self.row(self.next_line("the arrival time"))
+        self.expect(lambda line: set(line) == {"-"}, "the rule above the slack")
+        result = self.row(self.next_line("the slack"))
+        if (required["text"] != "data required time" or arrival["text"] != "data arrival time"
+                or not result["text"].startswith("slack (")):
+            self.error("does not end in required time, arrival time and slack")
+        self.slack = result["time"]
+        # The arrival time is printed negated, and a hold slack is arrival
+        # less required time
+        margin = required["time"] + arrival["time"]
+        if self.kind == "min":
+            margin = -margin
+        if (abs(required["time"] - self.capture[-1]["time"]) > PATH_DIGIT_NS
+                or abs(arrival["time"] + self.launch[-1]["time"]) > PATH_DIGIT_NS
+                or abs(margin - self.slack) > 3 * PATH_DIGIT_NS):
+            self.error("has a slack that its required and arrival times do not give")
+        self.text = self.lines[self.first:self.number]
+        self.check_fields()
+        self.check_clock(self.launch, self.startpoint, "input port", "launch")
+        self.check_clock(self.capture, self.endpoint, "output port", "capture")
+
+    def error(self, message):
+        fail(f"the first path of {self.path} {message} (line {self.number + 1})")
+
+    def next_line(self, what):
+        if self.number >= len(self.lines):
+            self.error(f"ends before {what}")
+        line = self.lines[self.number]
+        self.number += 1
+        return line
+
+    def expect(self, test, what):
+        if not test(self.next_line(what)):
+            self.number -= 1
+            self.error(f"has no {what}")
+
+    def point(self, key):
+        line = self.next_line(key)
+        if not line.startswith(f"{key}: "):
+            self.number -= 1
+            self.error(f"has no {key} line")
+        text = line.split(": ", 1)[1].strip()
+        if self.number < len(self.lines) and self.lines[self.number].lstrip().startswith("("):
+            text += " " + self.next_line(key).strip()
+        name, _, details = text.partition(" ")
+        return {"name": name, "details": details}
+
+    def field(self, key):
+        line = self.next_line(key)
+        if not line.startswith(f"{key}: "):
+            self.number -= 1
+            self.error(f"has no {key} line")
+        return line.split(": ", 1)[1].strip()
+
+    def column_header(self):
+        line = self.next_line("the column header")
+        if line.split() != PATH_FIELDS + ["Description"]:
+            self.number -= 1
+            self.error("is not reported with fanout, capacitance, slew, delay and time")
+        edges = []
+        start = 0
+        for name in PATH_FIELDS:
+            start = line.index(name, start) + len(name)
+            edges.append(start)
+        return edges
+
+    def row(self, line):
+        values = []
+        start = 0
+        for edge in self.columns:
+            cell = line[start:edge].strip()
+            if cell and not NUMBER.fullmatch(cell):
+                self.error(f"has a row that cannot be read: {line.strip()}")
+            values.append(float(cell) if cell else None)
+            start = edge
+        rest = line[start:]
+        if len(rest) < 4 or rest[0] != " " or rest[1] not in " ^v" or rest[2] != " ":
+            self.error(f"has a row that cannot be read: {line.strip()}")
+        row = dict(zip(["fanout", "cap", "slew", "delay", "time"], values))
+        row["edge"] = rest[1].strip()
+        row["text"] = rest[3:].strip()
+        pin = PIN.fullmatch(row["text"]) if row["edge"] else None
+        row["pin"] = pin.group(1) if pin else None
+        if not pin and not STEP.fullmatch(row["text"]):
+            self.error(f"has a row that cannot be read: {line.strip()}")
+        if row["time"] is None:
+            self.error(f"has a row without time: {line.strip()}")
+        return row
+
+    def rows(self, last):
+        section = []
+        while True:
+            line = self.next_line(last)
+            if not line.strip():
+                self.number -= 1
+                self.error(f"ends before the {last}")
+            row = self.row(line)
+            section.append(row)
+            if row["text"] == last and not row["edge"]:
+                return section
+
+    def check_fields(self):
+        pins = [row for row in self.launch + self.capture if row["pin"]]
+        if not pins or any(row["slew"] is None or row["delay"] is None for row in pins):
+            self.error("has pins without slew or incremental delay")
+        if not any(row["fanout"] is not None and row["cap"] is not None for row in pins):
+            self.error("has no driver with fanout and capacitance")
+        if not any(row["fanout"] is None for row in pins):
+            self.error("shows no input pins")
+
+    def check_clock(self, section, point, port, side):
+        """A register's clock network must be expanded pin by pin."""
+        if port in point["details"] or not any(CLOCK_EDGE.fullmatch(row["text"]) for row in section):
+            return
+        if any(row["text"].startswith("clock network delay") for row in section):
+            self.error(f"gives the {side} clock network as one delay")
+        network = 0
+        for row in section:
+            if row["pin"] and row["pin"].startswith(point["name"] + "/"):
+                break
+            network += row["pin"] is not None
+        else:
+            self.error(f"never reaches a pin of {point['name']} on the {side} side")
+        if network == 0:
+            self.error(f"shows no {side} clock network")
 
 
 def table(rows, header):
@@ -61,9 +217,9 @@ def table(rows, header):
 
 
 def main():
-    if len(sys.argv) != 4:
-        fail("usage: timing_excerpts.py REPORT_DIR SIGNOFF_CSV OUTPUT_RST")
-    report_dir, figures_file, output = Path(sys.argv[1]), Path(sys.argv[2]), Path(sys.argv[3])
+    if len(sys.argv) != 5:
+        fail("usage: timing_excerpts.py REPORT_DIR SIGNOFF_CSV DESIGN_NAME OUTPUT_RST")
+    report_dir, figures_file, name, output = Path(sys.argv[1]), Path(sys.argv[2]), sys.argv[3], Path(sys.argv[4])
 
     # Summary of all sessions
     header = None
@@ -76,9 +232,22 @@ def main():
             rows[mode, corner] = row
     (report_dir / "summary.rpt").write_text("\n".join([header] + lines) + "\n")
 
+    # Worst path of every session
+    worst = {}
+    for (mode, corner), row in rows.items():
+        for side in ("setup", "hold"):
+            report = PathReport(report_dir / f"{mode}_{corner}" / f"worst_{side}.rpt")
+            if report.kind != {"setup": "max", "hold": "min"}[side]:
+                fail(f"{report.path} holds a {report.kind} path")
+            if abs(report.slack - row[f"{side}_wns"]) > PATH_DIGIT_NS:
+                fail(f"{report.path} starts with a path of {report.slack:.3f} ns, "
+                     f"but the worst {side} slack is {row[side + '_wns']:.6f} ns")
+            worst[mode, corner, side] = report
+
     # Agreement with the recorded sign-off
     with open(figures_file, newline="") as handle:
-        recorded = {entry["figure"]: float(entry["value"]) for entry in csv.DictReader(handle)}
+        recorded = {entry["figure"]: float(entry["value"]) for entry in csv.DictReader(handle)
+                    if entry["name"] == name}
     checks = []
     for figure, key in (("setup_slack_ns", "setup_wns"), ("hold_slack_ns", "hold_wns")):
         if figure not in recorded:
@@ -94,6 +263,13 @@ def main():
     for figure, given, found, difference, where in checks:
         if abs(difference) > TOLERANCE_NS:
             fail(f"{figure} is {found:.6f} ns in the reports and {given:.6f} ns at sign-off")
+
+    # Each mode's paths at the corner where the check is tightest
+    chosen = []
+    for mode in MODES:
+        for side in ("setup", "hold"):
+            corner = min(CORNERS, key=lambda corner: rows[mode, corner][f"{side}_wns"])
+            chosen.append((mode, side, corner, worst[mode, corner, side]))
 
     # Document
     text = [
@@ -149,16 +325,36 @@ def main():
         "3 Worst paths",
         "=============",
         "",
-        "The worst setup path of each mode is taken at the slow corner and the worst",
-        "hold path at the fast corner.",
+        "The worst setup path of each mode is taken at the corner with the least setup",
+        "slack of that mode, and the worst hold path at the corner with the least hold",
+        "slack. Table 3 lists them.",
+        "",
+        ".. table:: Table 3. Worst path of each mode and check",
+        "",
+    ]
+    body = [[mode, side, rows[mode, corner]["corner"], f"{report.slack:.3f}",
+             report.startpoint["name"], report.endpoint["name"]]
+            for mode, side, corner, report in chosen]
+    text += table(body, ["Mode", "Check", "Corner", "Slack (ns)", "Startpoint", "Endpoint"])
+    text += [
+        "",
+        "Each path is given as the timer reports it, stage by stage, with the launch",
+        "and capture clock networks expanded from the clock port. Fanout and",
+        "capacitance (pF) belong to the net that a pin drives, and slew, incremental",
+        "delay and arrival time are in ns. A path bounded by set_max_delay with",
+        "-ignore_clock_latency is timed without clock latency, so it shows no clock",
+        "network. The external delay of a port counts from its clock at the chip's",
+        "pin, which shows as a clock network delay of 0, or for a forwarded clock as",
+        "the path to its output pin.",
     ]
     for number, mode in enumerate(MODES, 1):
         title = f"3.{number} Mode {mode}"
         text += ["", title, "-" * len(title)]
-        for side, corner in (("setup", "slow"), ("hold", "fast")):
-            path = first_path(report_dir / f"{mode}_{corner}" / f"worst_{side}.rpt")
-            text += ["", f"Worst {side} path at {rows[mode, corner]['corner']}:", "", ".. code-block:: text", ""]
-            text += ["   " + line if line else "" for line in path]
+        for path_mode, side, corner, report in chosen:
+            if path_mode != mode:
+                continue
+            text += ["", f"Worst {side} path, at {rows[mode, corner]['corner']}:", "", ".. code-block:: text", ""]
+            text += ["   " + line if line else "" for line in report.text]
     output.write_text("\n".join(text) + "\n")
 
 

@@ -160,12 +160,14 @@ report_to hold_paths.rpt {
   report_checks -path_delay min -group_path_count 3 -endpoint_path_count 1 \
     -format full_clock_expanded -fields $fields -digits 3
 }
-# The first path of each of these is the worst of the session
+# One path for each group, the worst of the session first, in full
 report_to worst_setup.rpt {
-  report_checks -path_delay max -group_path_count 1 -sort_by_slack -digits 3
+  report_checks -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields $fields -digits 3
 }
 report_to worst_hold.rpt {
-  report_checks -path_delay min -group_path_count 1 -sort_by_slack -digits 3
+  report_checks -path_delay min -group_path_count 1 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields $fields -digits 3
 }
 
 # ============================================================================

@@ -1,0 +1,6 @@
+# ============================================================================
+# write_abstract_lef.tcl  LEF abstract of the final layout
+# ============================================================================
+
+read_db $::env(VIEW_DB)
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
