@@ -368,10 +368,10 @@ reports: $(VIEW_SPEF)
 SIM_DIR := $(BUILD)/sim
 
 # Kit cells in the RTL run on the kit's models, the SRAM on the bench's
-SIM_MODELS = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
-             $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-             $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v \
-             $(SOURCE_DIR)/tb/drtx_sram_model.sv
+SIM_MODELS_KIT = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                 $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+                 $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
+SIM_MODELS     = $(SIM_MODELS_KIT) $(SOURCE_DIR)/tb/drtx_sram_model.sv
 
 bench = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["$(1)"])')
 BENCH_TOP       = $(call bench,top)
@@ -508,14 +508,31 @@ mutant-proof: $(SOURCES_READY)
 early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
 
-# Both layouts from a clean checkout, the release first, since the ECO
-# starts from its database
-signoff:
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LAYOUT=release signoff-level
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LAYOUT=eco signoff-level
+# Both layouts from a clean checkout. The release's layout comes first,
+# since the ECO starts from its database, and then the two levels are checked
+# side by side, each sign-off run on half of the cores.
+SIGNOFF_JOBS := 7
+LEVEL_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-signoff-level: final views reports scan-sim xcheck check-clock-tree check-tm2 directed mutant-proof pins drop-maps bist-power picture
-	signoff run $(SIGNOFF)
+.PHONY: signoff-release signoff-eco
+signoff:
+	$(LEVEL_MAKE) LAYOUT=release eco place
+	$(LEVEL_MAKE) -j 2 signoff-release signoff-eco
+
+signoff-release:
+	$(LEVEL_MAKE) LAYOUT=release signoff-level > $(RELEASE_BUILD)/signoff_level.log 2>&1 \
+	  || { tail -n 40 $(RELEASE_BUILD)/signoff_level.log; exit 1; }
+	tail -n 3 $(RELEASE_BUILD)/signoff_level.log
+
+signoff-eco:
+	@mkdir -p $(ECO_BUILD)
+	$(LEVEL_MAKE) LAYOUT=eco signoff-level > $(ECO_BUILD)/signoff_level.log 2>&1 \
+	  || { tail -n 40 $(ECO_BUILD)/signoff_level.log; exit 1; }
+	tail -n 3 $(ECO_BUILD)/signoff_level.log
+
+signoff-level: final views reports scan-sim xcheck check-clock-tree check-tm2 directed mutant-proof pins drop-maps bist-power picture \
+               $(if $(filter eco,$(LAYOUT)),eco-reset-runs)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
 
 # The kit's extra rules take hours on one core, so they run apart from
 # make signoff, on the same GDS.
@@ -557,6 +574,43 @@ $(ECO_SRC)/applied.txt: $(ECO_BUILD)/stamps/sources.sha
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied.txt
+
+# ============================================================================
+# Reset during BIST, before and after the ECO
+# ============================================================================
+
+# The released RTL with only the ECO's checks (the wrapper's assertion and
+# the SRAM model's rule) must fail a reset during a march on either side,
+# and the fully patched copy must pass it.
+ECO_RUN_DIR   := $(ECO_BUILD)/reset_runs
+ECO_CHECKS    := $(filter-out %_bist_en_trail.patch,$(ECO_PATCHES))
+ECO_RUN_FILES  = $(SIM_MODELS_KIT) $(1)/tb/drtx_sram_model.sv \
+                 $(addprefix $(1)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')) \
+                 $(addprefix $(1)/,tb/drtx_check_pkg.sv tb/drtx_model_pkg.sv tb/drtx_lane_monitor.sv tb/drtx_tb.sv)
+
+.PHONY: eco-reset-runs
+eco-reset-runs: $(ECO_SRC)/applied.txt
+	rm -rf $(ECO_RUN_DIR)
+	mkdir -p $(ECO_RUN_DIR)/released
+	cp -r rtl tb $(ECO_RUN_DIR)/released/
+	for patch in $(ECO_CHECKS); do patch -d $(ECO_RUN_DIR)/released -p1 < $$patch; done
+	for copy in released:$(ECO_RUN_DIR)/released patched:$(ECO_SRC); do \
+	  name=$${copy%%:*}; source=$${copy#*:}; \
+	  $(call sim_verilate,drtx_tb,$(ECO_RUN_DIR)/$$name/obj,1ns/1ps) \
+	    $(call ECO_RUN_FILES,$$source) > $(ECO_RUN_DIR)/$$name.build.log 2>&1; \
+	  for side in adc line; do \
+	    log=$(ECO_RUN_DIR)/$$name.$$side.log; \
+	    $(ECO_RUN_DIR)/$$name/obj/drtx_tb +test=bist_reset +reset_side=$$side +period_ns=10 > $$log 2>&1 || true; \
+	    if [ $$name = released ]; then \
+	      grep -q 'BIST_EN fell\|bist_change_quiet' $$log && ! grep -qx 'BENCH PASS' $$log \
+	        || { echo "$$name $$side: the quiet-cycle rule was not seen to fail"; exit 1; }; \
+	    else \
+	      grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL\|Assertion failed' $$log \
+	        || { echo "$$name $$side: the run failed, see $$log"; exit 1; }; \
+	    fi; \
+	    echo "$$name $$side: $$(grep -m1 'BIST_EN fell\|Assertion failed\|BENCH PASS' $$log)"; \
+	  done; \
+	done | tee $(ECO_RUN_DIR)/summary.txt
 
 # ============================================================================
 # Models and CI

@@ -11,7 +11,8 @@ ring, seal ring and fill. This document gives what the board, the optical
 module, the receiver and the test floor must provide, and what is delivered
 with the chip. Pin functions, formats and registers are in the Trieste-DRTX
 Interface Specification, and the place of every pad is in the Trieste-DRTX
-Pin List.
+Pin List. The notes apply to release 1.1, which differs from release 1.0 only
+in the SRAMs' BIST_EN timing during a reset (section 6).
 
 1 Supplies
 ==========
@@ -135,8 +136,10 @@ BIST_CTRL bit 0 and poll BIST_STATUS until busy clears. A run takes about
 0.42 ms with both data clocks at 100 MHz, and at most 45,000 cycles of each
 data clock plus 100 ring_clk periods. Done and pass then show the result, and
 bits [7:4] name the engine and lane that failed. A reset of a data-path
-domain during a run voids it: request the run again. At BIST activity the
-chip draws 96.4 mW at the typical corner (run bist 01).
+domain during a run voids it: request the run again. From release 1.1 such a
+reset keeps the SRAMs' rule of a quiet cycle on each side of a BIST_EN
+change, and release 1.0 broke it. At BIST activity the chip draws 96.4 mW at
+the typical corner (sign-off 04, as in run bist 01).
 
 7 Test
 ======
@@ -146,8 +149,9 @@ test_mode high bypasses the reset synchronizers and routes the eight scan
 outputs to their pins, and scan_en high shifts every chain at up to 20 MHz.
 The chains, their pins and their lengths (593, 593, 593, 592, 592, 592, 998
 and 337 flip-flops) are given in the Pin List. Shifting through every chain
-is simulated on the placed netlist. Capture patterns and fault coverage are
-not part of this delivery.
+is simulated on the final netlist of release 1.1. The four BIST_EN trail
+registers that release 1.1 adds are in no chain. Capture patterns and fault
+coverage are not part of this delivery.
 
 8 Static drop
 =============
@@ -159,7 +163,8 @@ at (805.6, 2321.2) µm. Static drop is linear in current, so at 1.25 times
 the virus power it is 5.54 mV and 5.24 mV against the specification's 2%
 (24 mV). Both peaks lie in the north half of the decimator along the west
 edge, which has no core supply pad, and no spot stands clearly above its
-surroundings (run ir 01, with the maps in its record).
+surroundings (run ir 01, with the maps in its record). Release 1.1 gives the
+same figures and instances to 0.01 mV (sign-off 04).
 
 Each rail carries 46.0 mA at virus power. The east pads carry about half of
 it (23.2 mA on VDD, 27.5 mA on VSS), and the two pads at the west end of the
@@ -179,10 +184,11 @@ directory:
 
 - GDS: the final layout with seal ring and fill,
 - LEF: the abstract of the chip written by the router,
-- Liberty: one timing model for each of the slow, typical and fast corners,
-  each written in a session of its own on that corner's parasitics, so that
-  the fast model keeps its own clock-to-output (lane0_data[0]: 2.09 ns
-  fast, 4.85 ns slow),
+- Liberty: one timing model for each mode (func, shift, bist) and corner
+  (slow, typical, fast), nine in all, each written in a session of its own
+  from the mode's sign-off SDC on that corner's parasitics, so that the fast
+  model keeps its own clock-to-output. The board's driving cells are left
+  out, so that a user's own driver is not counted twice,
 - netlist: written from the final layout, with antenna diodes and supply pads,
 - SPEF: one file for each corner, extracted from the final layout with the
   flow's IHP rules and capacitance scaled by 1.12 at the slow and 0.88 at the
@@ -197,23 +203,30 @@ which every port must be a pin with a timing arc. The netlist is linked
 against the kit's libraries at each corner, and every driven net must be
 annotated by that corner's SPEF, except the port nets, which join the bond
 pads by abutment. Each SDC must pass check_setup, except for the forwarded
-lane clocks, which have no output delay of their own. Any error fails the
-target.
+lane clocks, which have no output delay of their own. Each Liberty model
+must be of its corner's voltage and temperature, the test pins that its mode
+holds by case analysis must have no arc and every other pin must have one,
+and a model that the build no longer writes may not stand beside them. Any
+error fails the target.
 
 ``make reports`` times each mode at each corner on these parasitics and
 writes setup and hold summaries by clock group, the worst paths, the port
 budgets, and slew, capacitance and fanout. The Trieste-DRTX Timing Excerpts
-give the worst paths of each mode. The Liberty models are built from the
-layout flow's functional SDC, which leaves the test pins free, and the model
-leaves out exceptions that name internal pins.
+give the worst setup and hold path of each mode in full. The Liberty models
+leave out exceptions that name internal pins. The bound on the asynchronous
+inputs (resets and lane holds), a set_max_delay in the sign-off SDC, cannot
+be expressed in Liberty, and those inputs read up to 1.83 ns optimistic in
+the models against flat timing. The lane outputs read up to 0.13 ns
+pessimistic, because a model gets no credit for the clock path that the
+forwarded lane clock shares with the data.
 
 10 Known limitations
 ====================
 
-- A reset of a data-path domain during a BIST march drops BIST_EN in the
-  cycle after an access, which the macro's datasheet rule forbids. The lane's
-  SRAM contents are then undefined until written again, which the buffers'
-  restart makes harmless.
+- A reset of a data-path domain during a BIST march leaves the lane's SRAM
+  contents undefined until written again, which the buffers' restart makes
+  harmless.
+- The four BIST_EN trail registers of release 1.1 are not scanned.
 - The kit's extra DRC rules run apart from the main sign-off run, because
   they take hours on one core.
 - Events in the three ring_clk periods before a data-path reset may be lost

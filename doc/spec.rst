@@ -297,7 +297,8 @@ Three timing modes are signed off. Table 7 gives their settings.
    bist   0         0       10, 10, 40     BIST engines running, functional SRAM ports idle
    ====== ========= ======= ============== =================================================
 
-Every flip-flop is a scan flip-flop after the floorplan. The chains are
+Every flip-flop of release 1.0 is a scan flip-flop after the floorplan. The
+four registers that release 1.1 adds are not (section 11). The chains are
 stitched by location after global placement: chains 0 to 5 over the adc_clk
 flip-flops, chain 6 over line_clk and chain 7 over ring_clk. Scan-in and
 scan-out share pins with functional ports, as the interface specification
@@ -477,3 +478,69 @@ Each hold run checks that every group arrives in order with correct data and
 CRC, that DISCARDS stays 0, that a frame is resent with its repeat flag
 exactly when the commit rule requires, and that the lane returns to frames
 that wait for their fill within 1.5 ms of the last hold.
+
+11 Release 1.1
+==============
+
+Release 1.1 is release 1.0 with one change of logic, made as an ECO on the
+released layout. It closes review finding T1. When a reset of the ADC or line
+domain stopped a march, the engine's memory enables and the SRAMs' BIST_EN
+fell together, one edge after an access, where the macro asks for a quiet
+cycle on each side of a BIST_EN change.
+
+11.1 Logic
+----------
+
+Each BIST engine drives one BIST_EN for each lane. In release 1.1 that output
+is the engine's own value ORed with a copy of it one cycle old, taken by a
+register on the engine's data clock ahead of its clock gate. The register has
+no reset, because it must keep the old value through the first edge of a
+reset. In a reset the memory enables fall at once, BIST_EN falls at the next
+edge, and neither edge carries an access. In a run BIST_EN now falls one
+cycle later at the end of each lane's march, which keeps the rule.
+
+The quiet cycle needs two rising edges of the domain's clock inside the
+reset. The minimum reset of four ring_clk periods holds at least 16 edges of
+each data clock (section 4), so the minimum length is unchanged.
+
+11.2 Layout
+-----------
+
+The ECO starts from the released layout after the router's last repairs,
+before metal fill, and changes it only where the new cells connect. Table 11
+gives the cells. For each lane of each engine, the script follows the
+BIST_EN pins of the lane's four SRAMs back through buffers and inverters to
+the gate that makes the engine's value, moves that gate's output to a new
+net and drives the old net from the new OR. Where the gate gives the
+complement (engine B), a NOR with one inverted input stands for the OR and
+an inverter feeds the register. Each cell takes the nearest run of filler
+cells exactly as wide as itself, within 60 µm of the gate, so no released
+cell moves and no gap is left. Each register hangs on the nearest leaf
+buffer of its own clock tree that drives fewer than eight sinks, the
+library's fanout limit. Only the nets whose pins change lose their wires,
+and the detailed router routes them again. Metal fill, the seal ring and the
+GDS then follow as for the release.
+
+.. table:: Table 11. Cells added by the ECO
+
+   ============================ ================ ======== =========================================
+   Cell                         Master           Count    Function
+   ============================ ================ ======== =========================================
+   BIST_EN trail register       sg13g2_dfrbpq_1  4        One cycle old copy of the engine's value
+   Tie of its reset pin         sg13g2_tiehi     4        Holds RESET_B high
+   OR (engine A)                sg13g2_or2_1     2        Engine's value or the trail
+   NOR, one inverted input (B)  sg13g2_nor2b_1   2        Complement of BIST_EN
+   Inverter (engine B)          sg13g2_inv_1     2        Engine's value into the register
+   ============================ ================ ======== =========================================
+
+The plan is 14 cells added, none moved, and 20 nets with changed pins: for
+each lane of each engine the engine's value, the BIST_EN net that it drove,
+the register's output and its tie, for engine B the inverter's output, and
+one clock leaf for each engine. The detailed router may also move a
+neighbour to clear a short at a new pin, so the bound on rerouted nets is 22.
+
+The new registers join no scan chain, so the chains keep the lengths of
+release 1.0 (593, 593, 593, 592, 592, 592, 998 and 337), and the scan shift
+simulation runs through them on the ECO's netlist. A scan test can neither
+load nor observe the four registers.
+

@@ -21,3 +21,25 @@ drtx,setup_slack_ns,0.880159
 drtx,synth_cells,18385
 drtx,timed_endpoints,47615
 drtx,wire_length_um,2.23558e+06
+drtx_eco,bench_bist_march_end_ns,98301
+drtx_eco,bench_bist_march_start_ns,72702
+drtx_eco,bench_payload_mbps,1625
+drtx_eco,bench_virus_end_ns,80274
+drtx_eco,bench_virus_sram_read_pct,29.9
+drtx_eco,bench_virus_sram_write_pct,25.8
+drtx_eco,bench_virus_start_ns,54674
+drtx_eco,bench_workload_end_ns,211774
+drtx_eco,bench_workload_start_ns,32414
+drtx_eco,cell_area_um2,512739
+drtx_eco,core_area_um2,4.9368e+06
+drtx_eco,die_area_um2,8.79158e+06
+drtx_eco,excepted_endpoints,11174
+drtx_eco,exceptions,32
+drtx_eco,hold_slack_ns,0.076286
+drtx_eco,max_delays_ns,10
+drtx_eco,period_ns,10
+drtx_eco,power_mw,132.115
+drtx_eco,setup_slack_ns,0.880159
+drtx_eco,synth_cells,18390
+drtx_eco,timed_endpoints,47623
+drtx_eco,wire_length_um,2.23613e+06

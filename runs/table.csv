@@ -15,3 +15,6 @@ ir_01_drop_maps,final layout: power and drop at virus activity (4.43 mV VDD),0.8
 bist_01_power,final layout: power and drop at BIST activity (5.65 mV VDD),0.880,0.000,0.076,0,0,2625805,bist_01_power.rst
 drc_01_full_deck,final GDS with fill units: kit deck with extra rules (0 markers),0.880,0.000,0.076,0,0,2625805,drc_01_full_deck.rst
 signoff_03_release,release 1.0 from a clean clone: SIGNOFF PASS and release bars,0.880,0.000,0.076,0,0,2625805,signoff_03_release.rst
+eco_01_reset_runs,RTL runs: release 1.0 fails the quiet-cycle rule in both resets and release 1.1 passes,-,-,-,-,-,-,eco_01_reset_runs.rst
+eco_02_first_layout,ECO on the routed database: SIGNOFF FAIL (frozen list; gatesim start; 22 rerouted nets against 20; record),0.880,0.000,0.076,0,0,2626077,eco_02_first_layout.rst
+eco_03_signoff,ECO layout: SIGNOFF PASS at drtx_eco with the ECO figures (14 cells added; 0 moved; 22 nets rerouted),0.880,0.000,0.076,0,0,2626077,eco_03_signoff.rst

@@ -58,11 +58,15 @@ max    = 22
 # ------------------------------------------------------------------------------
 
 # A coupling fault that only the March C- element order finds, and a reset of
-# each data-path domain during a BIST run
+# each data-path domain during a BIST run. The strikes land in the cycle
+# after a lane's last access and just after its first one.
 [[extra_bench]]
 top      = "drtx_tb"
 files    = ["build/drtx_eco/src/tb/drtx_check_pkg.sv", "build/drtx_eco/src/tb/drtx_model_pkg.sv",
             "build/drtx_eco/src/tb/drtx_lane_monitor.sv", "build/drtx_eco/src/tb/drtx_tb.sv"]
 plusargs = ["+test=bist +sram_fault=B_coupling +sram_lane=1",
             "+test=bist_reset +reset_side=adc",
-            "+test=bist_reset +reset_side=line"]
+            "+test=bist_reset +reset_side=line",
+            "+test=bist_reset +reset_side=adc +strike_cycles=8586",
+            "+test=bist_reset +reset_side=adc +strike_cycles=8611",
+            "+test=bist_reset +reset_side=line +strike_cycles=4818"]
