@@ -515,9 +515,14 @@ SIGNOFF_JOBS := 7
 LEVEL_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: signoff-release signoff-eco
+# The levels run as two serial makes, because the flow's final stages must
+# not run side by side within one level.
 signoff:
 	$(LEVEL_MAKE) LAYOUT=release eco place
-	$(LEVEL_MAKE) -j 2 signoff-release signoff-eco
+	$(LEVEL_MAKE) signoff-release & release_job=$$!; \
+	eco=0; $(LEVEL_MAKE) signoff-eco || eco=$$?; \
+	release=0; wait $$release_job || release=$$?; \
+	test $$release -eq 0 && test $$eco -eq 0
 
 signoff-release:
 	$(LEVEL_MAKE) LAYOUT=release signoff-level > $(RELEASE_BUILD)/signoff_level.log 2>&1 \
