@@ -8,7 +8,9 @@ Trieste-DRTX Design Review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan added
-cases R1 to R4. Table 1 lists every finding with the failing case, its
+cases R1 to R4, and finding T1 came from a directed run. The release 1.1 ECO
+that fixes T1 was worked through in the same way, which added E1 and E2.
+Table 1 lists every finding with the failing case, its
 severity, the change made and the test or run that covers it. A test named
 ``+test=NAME`` is a run of the top-level testbench. Sign-off items are named
 as the sign-off command reports them.
@@ -122,6 +124,16 @@ as the sign-off command reports them.
      - minor
      - Release 1.1, by ECO: BIST_EN passes through a register on the engine's free clock, so a reset clears the memory enables at once and BIST_EN one edge later (Interface Specification, section 8 and Table 9). The reset's minimum length is unchanged. The wrapper's assertion now holds in reset, and the SRAM model checks the rule at every macro's pins
      - ``+test=bist_reset +reset_side=adc`` and ``+reset_side=line``: both fail on the release 1.0 RTL and pass on release 1.1 (run eco 01)
+   * - E1
+     - The ECO's trail register has no reset. With a random or all-ones start state the first edge after power-up saw BIST_EN change one edge after an access, in a gate-level run of the sign-off command
+     - minor
+     - No change: the state before the first reset is not defined, and a reset clears every memory enable before the register's next edge. The SRAM model compares edges only after time zero (run eco 02)
+     - Sign-off gatesim on the synthesized and final netlists, starts seed 1, seed 3 and all ones
+   * - E2
+     - The four trail registers join no scan chain, so no scan pattern can load or observe them
+     - minor
+     - No change: the chains keep their release 1.0 lengths and pins. Their function is covered by BIST reset runs
+     - ``make LAYOUT=eco scan-sim`` (eight chains on the ECO netlist); ``+test=bist_reset`` with ``+strike_cycles`` 8586, 8611 and 4818
 
 Three mutants of the sign-off draw survive. One of the register file
 (read_now stuck at 1 in the DISCARDS1 latch condition) shows only once a

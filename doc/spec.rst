@@ -434,8 +434,9 @@ Murphi. Fixed latencies that the pins cannot show are assertions in the RTL.
 The twelve runs of the testbench in the sign-off configuration cover the
 workload, the virus, the resets, the holds, the registers, BIST with two
 SRAM faults and the golden vectors. Three more runs of the same testbench
-join them in sign-off, and longer runs and unit testbenches are run by the
-project's own targets. Table 10 lists these additions.
+join them in sign-off, six for release 1.1, and longer runs and unit
+testbenches are run by the project's own targets. Table 10 lists these
+additions.
 
 .. table:: Table 10. Runs beyond the sign-off bench
 
@@ -446,6 +447,11 @@ project's own targets. Table 10 lists these additions.
                                                                      only the March C- element order finds
    ``+test=bist_reset +reset_side=adc``, ``line``   sign-off bench   A data-path reset during a march voids the
                                                                      run, and a repeated request passes
+   ``+strike_cycles=8586``, ``8611`` (adc),         sign-off bench   Resets in the cycle after a lane's last
+   ``4818`` (line), release 1.1                                      access and just after its first keep the
+                                                                     SRAM's quiet cycles
+   Reset runs before and after the ECO              eco-reset-runs   The released RTL with the ECO's checks fails
+                                                                     both resets, and release 1.1 passes
    ``+test=hold_phase`` (six runs)                  directed         150 µs holds in every part of a frame and at
                                                                      group boundaries lose no sample
    ``+test=hold_phase`` with clock offsets          directed         Two holds at the minimum gap with the clocks

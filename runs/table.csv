@@ -18,3 +18,5 @@ signoff_03_release,release 1.0 from a clean clone: SIGNOFF PASS and release bars
 eco_01_reset_runs,RTL runs: release 1.0 fails the quiet-cycle rule in both resets and release 1.1 passes,-,-,-,-,-,-,eco_01_reset_runs.rst
 eco_02_first_layout,ECO on the routed database: SIGNOFF FAIL (frozen list; gatesim start; 22 rerouted nets against 20; record),0.880,0.000,0.076,0,0,2626077,eco_02_first_layout.rst
 eco_03_signoff,ECO layout: SIGNOFF PASS at drtx_eco with the ECO figures (14 cells added; 0 moved; 22 nets rerouted),0.880,0.000,0.076,0,0,2626077,eco_03_signoff.rst
+drc_02_eco_full_deck,release 1.1 GDS: kit deck with extra rules (0 markers),0.880,0.000,0.076,0,0,2626077,drc_02_eco_full_deck.rst
+signoff_04_release_1_1,release 1.1 from a clean clone: SIGNOFF PASS at drtx and drtx_eco and release bars,0.880,0.000,0.076,0,0,2626077,signoff_04_release_1_1.rst
