@@ -363,7 +363,9 @@ The floorplan follows the data flow:
   lane 1 to the south. In each quad two macros sit side by side in R0 with
   their pins facing down and two below them are mirrored (MX) with their pins
   facing up, so all pins face one channel of 129 µm. The channel holds the
-  write registers, the read capture registers and the BIST compare logic.
+  write registers and the BIST compare logic. The read capture registers
+  were planned there too, but the placer put them between the quads
+  (section 9).
 - The frame builders and the lane output registers lie in a strip along the
   east edge, and the output registers are fixed next to their pads.
 - The ring, the register file, the reset synchronizers and the BIST control
@@ -400,9 +402,16 @@ corner with 5% derates and 0.3 ns of setup uncertainty.
    ====================================== ==========================================================
    Path                                   Budget
    ====================================== ==========================================================
-   SRAM read, B_CLK to capture register   About 7.5 ns of clock to output leaves about 1.5 ns. The
-                                          capture register sits at the macro's pins, on the same
-                                          clock branch as B_CLK, with nothing else in the path.
+   SRAM read, B_CLK to capture register   About 7.5 ns of clock to output leaves about 1.5 ns. B_CLK
+                                          and the capture registers' clock gate share the macro's
+                                          read tap. In release 1.1 the placer put the capture
+                                          registers between the quads, next to the read-data selects
+                                          that they drive, 440 to 1,590 µm from their B_DOUT pins.
+                                          More than about 350 µm of wire exceeds the 0.064 pF limit
+                                          of B_DOUT in the placement estimate, so repair put a
+                                          buffer or an inverter pair on all 256 B_DOUT nets. These
+                                          add 0.22 to 0.49 ns from pin to register, and the worst
+                                          read path meets setup by 0.880 ns.
    ADC input capture                      Timed against adc_clk at its pin, so the tree's insertion
                                           counts. Setup has over 5 ns of margin, and hold at the fast
                                           corner needs delay on each input of about the insertion.
@@ -416,6 +425,12 @@ corner with 5% derates and 0.3 ns of setup uncertainty.
    Ring output                            ring_sdo from a register, 12 ns clock to output against a
                                           40 ns period.
    ====================================== ==========================================================
+
+For the next full layout, a placement region in the channel in front of each
+macro's pins is to hold its 32 capture registers and its capture gate. An
+estimate with the registers 48 µm from their pins needs no buffer and gains
+about 0.55 ns on the worst read path, while the paths from the registers keep
+over 2.9 ns of slack.
 
 10 Verification
 ===============
