@@ -19,13 +19,15 @@ TOP         := drtx_chip
 FUNC_SDC    := constraints/drtx_func.sdc
 FLOW_CONFIG := flow/config.mk
 
-# Two layouts are built. The release is release 1.0, rebuilt from rtl/ by
-# the frozen flow. The eco is release 1.1, the ECO of eco/ done on the
-# release's routed database:  make LAYOUT=eco TARGET
+# Three layouts are built. The release is release 1.0, rebuilt from rtl/
+# by the frozen flow. The eco is release 1.1, the ECO of eco/ done on the
+# release's routed database. The power layout is release 1.2, a sizing ECO
+# on release 1.1's routed database:  make LAYOUT=eco|power TARGET
 LAYOUT        ?= release
 RELEASE_BUILD := build/drtx
 ECO_BUILD     := build/drtx_eco
 ECO_SRC       := $(ECO_BUILD)/src
+POWER_BUILD   ?= build/drtx_power
 
 ifeq ($(LAYOUT),release)
 BUILD        := $(RELEASE_BUILD)
@@ -44,11 +46,23 @@ SOURCE_DIR   := $(ECO_SRC)
 SIGNOFF      := signoff/drtx_eco.toml
 SIGNOFF_NAME := drtx_eco
 BIST_POWER   := signoff/drtx_eco_bist_power.toml
+LOAD_POWER   := signoff/drtx_eco_workload_power.toml
 FULL_DECK    := signoff/drtx_eco_full_deck.toml
 FLOW_VARIANT := eco
+DOC_OUT      := $(BUILD)/doc
+else ifeq ($(LAYOUT),power)
+BUILD        := $(POWER_BUILD)
+DESIGN_JSON  := design_eco.json
+SOURCE_DIR   := $(ECO_SRC)
+SIGNOFF      := signoff/drtx_power.toml
+SIGNOFF_NAME := drtx_power
+BIST_POWER   := signoff/drtx_power_bist_power.toml
+LOAD_POWER   := signoff/drtx_power_workload_power.toml
+FULL_DECK    := signoff/drtx_power_full_deck.toml
+FLOW_VARIANT := power
 DOC_OUT      := doc
 else
-$(error LAYOUT must be release or eco)
+$(error LAYOUT must be release, eco or power)
 endif
 
 # Sources in the order of the design file, the coefficient package first
@@ -57,7 +71,8 @@ ifeq ($(strip $(RTL_FILES)),)
 $(error $(DESIGN_JSON) lists no sources)
 endif
 
-SYNTH_DIR := $(BUILD)/synth
+# Release 1.2 changes no logic, so its netlist is release 1.1's
+SYNTH_DIR := $(if $(filter power,$(LAYOUT)),$(ECO_BUILD),$(BUILD))/synth
 PLACE_DIR := $(BUILD)/place
 FINAL_DIR := $(BUILD)/final
 VIEW_DIR  := $(BUILD)/views
@@ -86,8 +101,9 @@ FORCE:
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC     := $(SYNTH_DIR)/$(TOP).sdc
 
-SOURCES_READY := $(if $(filter eco,$(LAYOUT)),$(ECO_SRC)/applied.txt)
+SOURCES_READY := $(if $(filter eco power,$(LAYOUT)),$(ECO_SRC)/applied.txt)
 
+ifneq ($(LAYOUT),power)
 $(STAMPS)/synth.sha: $(SOURCES_READY) FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(DESIGN_JSON),$(SLOW_LIBERTY))
 
@@ -96,6 +112,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(call synth_run,$(TOP),$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES)) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cp $(FUNC_SDC) $(SYNTH_SDC)
 	cat $(SYNTH_DIR)/synth_summary.txt
+endif
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -160,7 +177,7 @@ DIE_DEF     := $(PLACE_DIR)/$(TOP).def
 SCAN_NETLIST = $(PLACE_DIR)/$(TOP).v
 SCAN_CHAINS  = $(PLACE_DIR)/scan_chains.rpt
 
-else
+else ifeq ($(LAYOUT),eco)
 
 # The ECO starts from the release's routed and repaired database, before
 # metal fill, and from the netlist of the patched RTL. The release's
@@ -190,6 +207,51 @@ $(ORFS_RESULTS)/5_4_eco.odb: $(STAMPS)/layout.sha
 
 # The new registers join no scan chain, so the chains are the release's,
 # shifted through the ECO's netlist
+DIE_DEF     := $(RELEASE_PLACE)/$(TOP).def
+SCAN_NETLIST = $(ORFS_RESULTS)/6_final.v
+SCAN_CHAINS  = $(RELEASE_PLACE)/scan_chains.rpt
+
+else
+
+# Release 1.2 starts from release 1.1's routed database before metal fill,
+# which a make of its own builds together with the netlist
+ECO_RESULTS   := $(CURDIR)/$(ECO_BUILD)/orfs/results/ihp-sg13g2/$(TOP)/eco
+RELEASE_PLACE := $(RELEASE_BUILD)/place
+
+$(ECO_RESULTS)/5_4_eco.odb $(SYNTH_NETLIST) $(RELEASE_PLACE)/$(TOP).def $(RELEASE_PLACE)/scan_chains.rpt:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) LAYOUT=eco eco
+
+# Clock buffers are sized for this slew at the slow corner, about 0.10 ns
+# at the typical one against the sign-off limit of 0.15 ns. They may delay
+# the latest clock pin of each tree by the growth, which keeps insertion
+# under 3.0 ns against the specification's 3.5 ns, and no pin beyond the
+# spread over the earliest one, three quarters of the 0.6 ns skew limit.
+CLOCK_SLEW_NS ?= 0.15
+CLOCK_LATE_NS ?= 1.0
+CLOCK_SKEW_NS ?= 0.45
+
+# 1 sizes every cell down as far as it goes, with no limit, as a bound
+SIZE_FREELY ?= 0
+
+POWER_INPUTS = $(ECO_RESULTS)/5_4_eco.odb $(ECO_RESULTS)/5_route.sdc flow/eco_power.tcl \
+               $(filter-out flow/eco_%,$(sort $(wildcard flow/*))) $(wildcard constraints/*.sdc) tools/tools.mk
+
+$(STAMPS)/layout.sha: $(ECO_RESULTS)/5_4_eco.odb FORCE
+	$(call content_stamp,$(POWER_INPUTS),$(FLOW_VARIANT) $(CLOCK_SLEW_NS) $(CLOCK_LATE_NS) $(CLOCK_SKEW_NS) $(SIZE_FREELY))
+
+$(ORFS_RESULTS)/5_4_eco.odb: $(STAMPS)/layout.sha
+	rm -rf $(addsuffix /$(ORFS_STEM),$(addprefix $(ORFS_WORK)/,results logs reports objects))
+	mkdir -p $(ORFS_RESULTS)
+	cp $(ECO_RESULTS)/5_route.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_power.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  DRTX_ECO_START=$(ECO_RESULTS)/5_4_eco.odb DRTX_CLOCK_SLEW_NS=$(CLOCK_SLEW_NS) \
+	  DRTX_CLOCK_LATE_NS=$(CLOCK_LATE_NS) \
+	  DRTX_CLOCK_SKEW_NS=$(CLOCK_SKEW_NS) DRTX_SIZE_FREELY=$(SIZE_FREELY)
+	@mkdir -p $(BUILD)/eco
+	cp $(ORFS_REPORTS)/eco_power.rpt $(ORFS_REPORTS)/eco_power_changes.txt $(BUILD)/eco/
+	cat $(BUILD)/eco/eco_power.rpt
+
+# No register changes, so the chains are the release's
 DIE_DEF     := $(RELEASE_PLACE)/$(TOP).def
 SCAN_NETLIST = $(ORFS_RESULTS)/6_final.v
 SCAN_CHAINS  = $(RELEASE_PLACE)/scan_chains.rpt
@@ -451,7 +513,7 @@ regfile-mutants: $(SOURCES_READY)
 # ============================================================================
 
 .PHONY: scan-sim xcheck
-scan-sim: $(if $(filter eco,$(LAYOUT)),$(FINAL_DIR)/$(TOP).gds $(SCAN_CHAINS),$(PLACE_DIR)/$(TOP).def)
+scan-sim: $(if $(filter eco power,$(LAYOUT)),$(FINAL_DIR)/$(TOP).gds $(SCAN_CHAINS),$(PLACE_DIR)/$(TOP).def)
 	SIM="$(call sim_gates,drtx_scan_shift_tb)" scripts/scan_shift_sim.sh \
 	  $(SCAN_NETLIST) $(SCAN_CHAINS) $(BUILD)/scan_sim
 
@@ -508,35 +570,34 @@ mutant-proof: $(SOURCES_READY)
 early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
 
-# Both layouts from a clean checkout. The release's layout comes first,
-# since the ECO starts from its database, and then the two levels are checked
-# side by side, each sign-off run on half of the cores.
-SIGNOFF_JOBS := 7
+# All three layouts from a clean checkout. Release 1.0's layout comes
+# first, since release 1.1's ECO starts from its database, and release
+# 1.1's ECO database before release 1.2's. The three levels are then checked
+# side by side, each sign-off run on a third of the cores.
+SIGNOFF_JOBS := 5
 LEVEL_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: signoff-release signoff-eco
-# The levels run as two serial makes, because the flow's final stages must
-# not run side by side within one level.
+.PHONY: signoff-release signoff-eco signoff-power
+# The levels run as separate serial makes, because the flow's final stages
+# must not run side by side within one level.
 signoff:
 	$(LEVEL_MAKE) LAYOUT=release eco place
+	$(LEVEL_MAKE) LAYOUT=eco eco
 	$(LEVEL_MAKE) signoff-release & release_job=$$!; \
-	eco=0; $(LEVEL_MAKE) signoff-eco || eco=$$?; \
+	$(LEVEL_MAKE) signoff-eco & eco_job=$$!; \
+	power=0; $(LEVEL_MAKE) signoff-power || power=$$?; \
 	release=0; wait $$release_job || release=$$?; \
-	test $$release -eq 0 && test $$eco -eq 0
+	eco=0; wait $$eco_job || eco=$$?; \
+	test $$release -eq 0 && test $$eco -eq 0 && test $$power -eq 0
 
-signoff-release:
-	$(LEVEL_MAKE) LAYOUT=release signoff-level > $(RELEASE_BUILD)/signoff_level.log 2>&1 \
-	  || { tail -n 40 $(RELEASE_BUILD)/signoff_level.log; exit 1; }
-	tail -n 3 $(RELEASE_BUILD)/signoff_level.log
-
-signoff-eco:
-	@mkdir -p $(ECO_BUILD)
-	$(LEVEL_MAKE) LAYOUT=eco signoff-level > $(ECO_BUILD)/signoff_level.log 2>&1 \
-	  || { tail -n 40 $(ECO_BUILD)/signoff_level.log; exit 1; }
-	tail -n 3 $(ECO_BUILD)/signoff_level.log
+signoff-release signoff-eco signoff-power: signoff-%:
+	@mkdir -p build/drtx$(subst _release,,_$*)
+	$(LEVEL_MAKE) LAYOUT=$* signoff-level > build/drtx$(subst _release,,_$*)/signoff_level.log 2>&1 \
+	  || { tail -n 40 build/drtx$(subst _release,,_$*)/signoff_level.log; exit 1; }
+	tail -n 3 build/drtx$(subst _release,,_$*)/signoff_level.log
 
 signoff-level: final views reports scan-sim xcheck check-clock-tree check-tm2 directed mutant-proof pins drop-maps bist-power picture \
-               $(if $(filter eco,$(LAYOUT)),eco-reset-runs)
+               $(if $(filter eco,$(LAYOUT)),eco-reset-runs) $(if $(filter eco power,$(LAYOUT)),power-breakdown)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
 
 # The kit's extra rules take hours on one core, so they run apart from
@@ -547,6 +608,23 @@ signoff-level: final views reports scan-sim xcheck check-clock-tree check-tm2 di
 gds-compare: $(FINAL_DIR)/$(TOP).gds
 	@test -n "$(REFERENCE_GDS)" || { echo "REFERENCE_GDS is not set"; exit 1; }
 	klayout -b -r scripts/gds_compare.py -rd first=$(REFERENCE_GDS) -rd second=$(FINAL_DIR)/$(TOP).gds
+
+# Core power by class, unit and clock buffer, at virus activity (the drop
+# run), sustained throughput and BIST activity
+.PHONY: power-breakdown
+power-breakdown: drop-maps bist-power
+	signoff run $(LOAD_POWER) --only power -j 4 --out $(BUILD)/workload_power
+	python3 scripts/power_breakdown.py --run virus=$(BUILD)/ir --run workload=$(BUILD)/workload_power \
+	  --run bist=$(BUILD)/bist_power --json $(BUILD)/power_breakdown.json | tee $(BUILD)/power_breakdown.txt
+
+# Where the SRAM read data meets its capture registers
+.PHONY: sram-read-paths
+sram-read-paths: $(FINAL_DIR)/$(TOP).gds
+	@mkdir -p $(BUILD)/sram_read_paths
+	PATHS_ROOT=$(CURDIR) PATHS_DEF=$(FINAL_DIR)/$(TOP).def PATHS_OUT=$(BUILD)/sram_read_paths \
+	  $(TIMING_EXE) -exit scripts/sram_read_paths.tcl > $(BUILD)/sram_read_paths/session.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/sram_read_paths/session.log; exit 1; }
+	tail -n 20 $(BUILD)/sram_read_paths/sram_read_paths.rpt
 
 .PHONY: drc-full-deck bist-power
 drc-full-deck: final
