@@ -565,3 +565,160 @@ release 1.0 (593, 593, 593, 592, 592, 592, 998 and 337), and the scan shift
 simulation runs through them on the ECO's netlist. A scan test can neither
 load nor observe the four registers.
 
+
+12 Release 1.2: Power recovery
+==============================
+
+Release 1.2 is release 1.1 with its core logic power reduced by an ECO on
+the routed database. The logic, the netlist's connections and every cell's
+place are those of release 1.1. The aim was 33.8 mW of core logic power at
+virus activity, 90% of release 1.1's 37.6 mW. It is missed, and section
+12.4 gives the reason.
+
+12.1 Power breakdown
+--------------------
+
+Release 1.1 draws 132.1 mW at virus activity at the typical corner: 76.9 mW
+in the output pads at the board's 5 pF, 17.6 mW in the SRAMs with the 2.0 mW
+per macro that the limits add, and 37.6 mW in the core logic. Table 12
+splits the core logic by class, at virus activity, at the sustained
+throughput of the workload run and during a BIST march (run power 01). The
+register figures separate the energy that a register draws on each clock
+edge with its data quiet, from the library, from the rest of its power.
+
+.. table:: Table 12. Core logic power of release 1.1 by class (mW)
+
+   ================================ ========= ========== =========
+   Class                            Virus     Workload   BIST
+   ================================ ========= ========== =========
+   Register data                    16.59     15.99      16.98
+   Register clock pins              9.01      9.00       9.38
+   Combinational logic              4.27      4.04       3.86
+   Clock buffers and gates          3.77      3.77       4.02
+   Clock wires and buffer inputs    2.69      2.69       2.92
+   Repair buffers                   1.04      0.97       1.07
+   Hold delay cells                 0.25      0.24       0.20
+   Total                            37.63     36.70      38.42
+   ================================ ========= ========== =========
+
+Registers draw 25.6 mW, 68% of the total, and the decimator's logic alone
+22.4 mW. Of the 4,894 registers, 4,765 are sg13g2_sdfrbpq_1, the smallest
+scan flip-flop with a reset that the library has, 125 are its double-drive
+version, and the four BIST_EN trail registers are sg13g2_dfrbpq_1. The clock
+network draws 6.5 mW in its buffers, gates and wires. Its 1,149 buffers
+were sized by the tree builder for slews of 30 to 45 ps at the slow corner
+on loads of 10 to 40 fF, and 38 of its 66 sg13g2_buf_16 drive one to four
+loads. The line_clk path to B_CLK of lane 0 slot 3 passes ten buffers of
+three cascaded trees, which draw 0.18 mW together.
+
+12.2 Levers
+-----------
+
+Table 13 gives each lever with its cause in the breakdown, the saving that
+the trial layouts of section 12.4 measured or bound, and its risk.
+
+.. table:: Table 13. Power recovery levers
+
+   ============================ ===================================== ============== ==================================
+   Lever                        Cause                                 Saving (mW)    Risk
+   ============================ ===================================== ============== ==================================
+   Clock buffer sizing          Buffers far above the drive their     1.4 to 1.9     Later and unequal clock arrivals:
+                                loads need                                           skew, insertion, port skew, and
+                                                                                     hold where a capture branch slows
+   Register clock slew          Clock-edge energy of sdfrbpq_1 is     0.1 to 0.2,    None beyond the buffer sizing
+                                lowest at 0.1 to 0.17 ns of slew      with the above
+   Data cell sizing with slack  Data cells above the smallest size,   Under 0.05     Slower data: setup only
+                                most of them on quiet nets
+   Repair buffer removal        1.04 mW in repair buffers, of which   At most 0.4,   Each serves a slew, load or
+                                a removal saves the cell and its      not taken      fanout limit; nets merge and are
+                                input pin but not the wire                           routed again
+   Hold delay cells             0.25 mW                               None           Hold
+   Registers                    25.6 mW, no smaller register          None           Clock gating or fewer registers
+                                                                                     change the logic
+   ============================ ===================================== ============== ==================================
+
+The levers sum to about 2.2 mW at most, against the 3.8 mW needed, a
+shortfall of about 1.6 mW. Only the first two are taken. The hold margin at
+the fast corner was 0.076 ns in release 1.1, and every clock buffer on a
+capture branch that is sized down spends part of it.
+
+12.3 ECO
+--------
+
+The ECO starts from release 1.1's routed database before metal fill. The
+clock network is walked up from every register, gate and SRAM clock pin to
+the input pads. From the root down, each clock buffer and inverter takes
+the smallest size of its family that keeps the slew at every pin of its
+net under 0.15 ns at the slow corner (about 0.10 ns at the typical corner,
+against the sign-off limit of 0.15 ns at the clock pins) and keeps the
+latest clock pin of its tree within 1.0 ns of release 1.1's. The buffer
+that drives the forwarded lane clock pad keeps its size. A data cell with
+at least 1.0 ns of setup slack in every mode at the slow corner takes the
+next smaller size of its family, where its slew stays under 0.8 ns.
+
+The result is then timed in all three modes at the slow and fast corners
+on release 1.1's parasitics. Where a tree's clock pins spread by more than
+0.45 ns, three quarters of the skew limit, the late pins give back the
+lowest resized buffer on their branch. A path with less than 0.08 ns of
+hold slack gives back the resized buffers that only its capture branch
+has, and one with less than 0.2 ns of setup slack those of its launch
+branch and the resized cells on the path. The two repairs alternate until
+neither returns a size. These margins cover the ECO timer's difference from
+sign-off, which reads hold 25 to 35 ps better and setup 0.35 ns worse on
+release 1.1.
+
+Each resized cell keeps its origin, the freed sites are filled, and only
+the nets of resized cells lose their wires before the detailed router
+routes them again. Metal fill, the seal ring and the GDS follow as for the
+earlier releases. Table 14 gives the plan, from the script's own count
+before the sign-off run.
+
+.. table:: Table 14. ECO plan of release 1.2
+
+   ====================== ========= =============================================
+   Figure                 Plan      Basis
+   ====================== ========= =============================================
+   Cells resized          1,949     The script's list of changed cells
+   Cells added, removed   0, 0      Sizing only
+   Cells moved            0         Each resized cell keeps its origin
+   Nets rerouted          3,159     3,158 nets whose shapes changed, and the one
+                                    net more that sign-off counted than such a
+                                    comparison on release 1.1 and on a trial
+   ====================== ========= =============================================
+
+Of the 1,949 cells, 888 are clock buffers and inverters. The other 1,061
+are data cells, and 713 of those drive nets that the virus does not toggle
+(resets, scan enable, configuration), so data sizing saves little. The scan
+chains and the clock gates are unchanged.
+
+12.4 Attempts and result
+------------------------
+
+Three layouts were made with the same script, each checked by the sign-off
+command for timing, clocks, electrical rules, layout and power (runs power
+02 to 04). Table 15 compares them.
+
+.. table:: Table 15. Power recovery attempts
+
+   ============================= =========== =========== =========== ===========
+   Figure                        Release 1.1 Attempt 1   Attempt 2   Attempt 3
+   ============================= =========== =========== =========== ===========
+   Core logic power (mW)         37.63       36.13       35.61       34.41
+   Setup slack, slow (ns)        +0.880      +0.552      +0.624      -1.081
+   Hold slack, fast (ns)         +0.076      +0.068      +0.064      -1.923
+   Clock skew, sign-off (ns)     0.273       0.253       0.387       3.412
+   Clock pin slew, typical (ps)  100.4       103.4       101.1       306.9
+   Cells resized                 --          1,880       1,949       2,519
+   ============================= =========== =========== =========== ===========
+
+Attempt 1 held each tree's latest clock pin within 0.1 ns of release 1.1,
+so insertion barely moved. Attempt 2 allowed 1.0 ns and spent the skew up
+to 0.45 ns instead, and saved 2.0 mW. Attempt 3 sized every cell to its
+smallest with no limit at all, as a bound on the lever: it breaks setup,
+hold, skew and slew, and still draws 34.41 mW. Sizing cannot reach 33.8 mW
+because the registers, which no ECO can make smaller, draw 25.6 mW of the
+37.6 mW. Clock gating in the decimator, whose registers take most of it, is
+the change that would, and it needs a logic change and a new layout.
+
+Release 1.2 is attempt 2. Its power goal stands in the pending list with
+the figure of sign-off 05.

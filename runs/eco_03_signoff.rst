@@ -91,7 +91,42 @@ Table 1 compares release 1.0 (sign-off 03, ir 01, bist 01) with this run.
    DRC, LVS                       pass, pass       pass, pass
    ============================== ================ ================
 
-4 Not run
+4 Rerouted nets
+================
+
+The goals check counts 22 rerouted nets against a plan of 20. The frozen
+check's items name no net, in sign-off 04 and in a rerun of the check alone
+on the rebuilt release 1.1 layout (``signoff run signoff/drtx_eco.toml
+--only frozen -v``, DEF byte-identical to sign-off 04), which gave the same
+figures:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 90 s
+         pass placement: 0 changes
+         pass clock_tree: 0 changes
+   figures: cells_added=14 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=22
+
+The check writes the start and final layouts it compared into its folder,
+as DEF and as Verilog. Compared net by net, they differ in 21 nets:
+
+- 14 new nets: the four ``eco_bist_en_high_*`` ties, ``en_now[0,1]`` and
+  ``en_trail[0,1]`` of both engines, and ``en_now_n[0,1]`` of engine B,
+- 6 nets whose pins changed: ``_00668_``, ``_00675_``, ``_00678_`` and
+  ``_00681_`` (the BIST_EN nets) and the clock leaves
+  ``clknet_leaf_12_clk_write_15231`` and
+  ``clknet_leaf_2_clk_trunk_line_middle5245``,
+- ``net3105``, whose wiring alone changed.
+
+No other net differs in its connections, in its wiring or in its special
+wiring, and no net of the start is missing from the final layout. The 22nd
+net of the sign-off command's count cannot be named from anything the check
+writes, so it stays unidentified. The count passes its goal, so it is no
+pending item. From release 1.2 on, the ECO script counts the nets whose
+wires changed itself, and the plan is fixed from that count before the
+sign-off run.
+
+5 Not run
 =========
 
 The kit's extra DRC rules ran apart, in run drc 02. The strike offsets added
