@@ -9,7 +9,9 @@ Trieste-DRTX Design Review
 The plan was reviewed before design work by reviewers who had no part in it
 and who worked concrete cases through it. A second review of the plan added
 cases R1 to R4, and finding T1 came from a directed run. The release 1.1 ECO
-that fixes T1 was worked through in the same way, which added E1 and E2.
+that fixes T1 was worked through in the same way, which added E1 and E2,
+and the review of release 1.1 added P1 to P3, with P4 from the power
+recovery plan of release 1.2.
 Table 1 lists every finding with the failing case, its
 severity, the change made and the test or run that covers it. A test named
 ``+test=NAME`` is a run of the top-level testbench. Sign-off items are named
@@ -134,6 +136,26 @@ as the sign-off command reports them.
      - minor
      - No change: the chains keep their release 1.0 lengths and pins. Their function is covered by BIST reset runs
      - ``make LAYOUT=eco scan-sim`` (eight chains on the ECO netlist); ``+test=bist_reset`` with ``+strike_cycles`` 8586, 8611 and 4818
+   * - P1
+     - Release 1.1's plan bounded the rerouted nets at 20, sign-off counted 22, and the bound was raised to 22 after the run with the 22nd net unnamed
+     - minor
+     - The frozen check names no net, and its own start and final layouts differ in 21 (14 new, 6 with changed pins, net3105 rerouted by the router). The 22nd stays unnamed. From release 1.2 the ECO script counts the nets whose shapes changed and the plan is fixed from that count before the sign-off run
+     - Run eco 03, section 4 (a rerun of the frozen check on the rebuilt release 1.1); run power 03 (3,158 by the script's count, 3,159 by sign-off)
+   * - P2
+     - The Design Specification put the SRAM read capture registers at the macros' pins with nothing else in the read path. In release 1.1 they lie between the quads, 440 to 1,590 µm away, and every one of the 256 B_DOUT nets carries a repair buffer or inverter pair that adds 0.22 to 0.49 ns
+     - minor
+     - No change to the released layouts, whose worst read path meets setup. Sections 7 and 9 of the Design Specification state what was built. The next full layout places each macro's capture registers and capture gate in a region in front of its pins, which an estimate puts at about 0.55 ns more read slack
+     - ``make LAYOUT=eco sram-read-paths`` (256 of 256 nets buffered, worst slack 0.880 ns at lane 0 slot 3 bit 16)
+   * - P3
+     - line_clk reaches B_CLK of lane 0 slot 3 through ten buffers of three cascaded trees, with sg13g2_buf_16 on fanouts of two to four
+     - minor
+     - The ten buffers draw 0.18 mW and the 38 buf_16 on fanouts of one to four 0.84 mW, of a 6.5 mW clock network and 37.6 mW of core logic. Release 1.2 sizes them down in place rather than removing stages, which would move the read clock
+     - Run power 01, section 4; run power 03
+   * - P4
+     - The power recovery plan's levers sum to about 2.2 mW against the 3.8 mW that the 33.8 mW goal needs, because registers, already at the library's smallest size, draw 25.6 mW
+     - major
+     - Release 1.2 takes the best of three attempts (35.61 mW) and keeps every timing target. The goal stays open in the pending list. Clock gating in the decimator is the change for a new layout
+     - Runs power 02 to 04 (36.13, 35.61 and 34.41 mW, the last with every cell at its smallest and every timing target broken); sign-off 05
 
 Three mutants of the sign-off draw survive. One of the register file
 (read_now stuck at 1 in the DISCARDS1 latch condition) shows only once a

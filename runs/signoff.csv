@@ -43,3 +43,26 @@ drtx_eco,setup_slack_ns,0.880159
 drtx_eco,synth_cells,18390
 drtx_eco,timed_endpoints,47623
 drtx_eco,wire_length_um,2.23613e+06
+drtx_power,bench_bist_march_end_ns,98301
+drtx_power,bench_bist_march_start_ns,72702
+drtx_power,bench_payload_mbps,1625
+drtx_power,bench_virus_end_ns,80274
+drtx_power,bench_virus_sram_read_pct,29.9
+drtx_power,bench_virus_sram_write_pct,25.8
+drtx_power,bench_virus_start_ns,54674
+drtx_power,bench_workload_end_ns,211774
+drtx_power,bench_workload_start_ns,32414
+drtx_power,cell_area_um2,502311
+drtx_power,core_area_um2,4.9368e+06
+drtx_power,core_logic_power_mw,35.6059
+drtx_power,die_area_um2,8.79158e+06
+drtx_power,excepted_endpoints,11174
+drtx_power,exceptions,32
+drtx_power,hold_slack_ns,0.063776
+drtx_power,max_delays_ns,10
+drtx_power,period_ns,10
+drtx_power,power_mw,130.091
+drtx_power,setup_slack_ns,0.623634
+drtx_power,synth_cells,18390
+drtx_power,timed_endpoints,47623
+drtx_power,wire_length_um,2.23838e+06

@@ -20,3 +20,7 @@ eco_02_first_layout,ECO on the routed database: SIGNOFF FAIL (frozen list; gates
 eco_03_signoff,ECO layout: SIGNOFF PASS at drtx_eco with the ECO figures (14 cells added; 0 moved; 22 nets rerouted),0.880,0.000,0.076,0,0,2626077,eco_03_signoff.rst
 drc_02_eco_full_deck,release 1.1 GDS: kit deck with extra rules (0 markers),0.880,0.000,0.076,0,0,2626077,drc_02_eco_full_deck.rst
 signoff_04_release_1_1,release 1.1 from a clean clone: SIGNOFF PASS at drtx and drtx_eco and release bars,0.880,0.000,0.076,0,0,2626077,signoff_04_release_1_1.rst
+power_01_breakdown,release 1.1 layout: core power by class and unit (37.63 mW at virus activity),0.880,0.000,0.076,0,0,2626077,power_01_breakdown.rst
+power_02_attempt_1,ECO on release 1.1's routed database: clock sizing within 0.1 ns of insertion (36.13 mW),0.552,0.000,0.068,0,-,2617275,power_02_attempt_1.rst
+power_03_attempt_2,ECO on release 1.1's routed database: clock sizing to the skew budget (35.61 mW),0.624,0.000,0.064,0,-,2615649,power_03_attempt_2.rst
+power_04_attempt_3,ECO on release 1.1's routed database: every cell at its smallest (34.41 mW; timing broken),-1.018,-72.850,-1.923,0,-,2609549,power_04_attempt_3.rst

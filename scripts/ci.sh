@@ -43,6 +43,10 @@ step eco_sources make eco-sources
 step eco_function signoff run signoff/drtx_eco.toml --only lock,design,bench -j 8 \
   --out "$LOG_DIR/signoff_eco_function"
 
+# Release 1.2: the same sources, under its own configuration
+step power_function signoff run signoff/drtx_power.toml --only lock,design,bench -j 8 \
+  --out "$LOG_DIR/signoff_power_function"
+
 # ==============================================================================
 # Flow through global placement
 # ==============================================================================
