@@ -721,4 +721,21 @@ because the registers, which no ECO can make smaller, draw 25.6 mW of the
 the change that would, and it needs a logic change and a new layout.
 
 Release 1.2 is attempt 2. Its power goal stands in the pending list with
-the figure of sign-off 05.
+the figure of sign-off 05. Table 16 gives its core logic power at the three
+activities of Table 12, from the breakdown of the release run, against
+release 1.1's.
+
+.. table:: Table 16. Core logic power before and after the ECO (mW)
+
+   ================================ =========== =========== ===========
+   Activity                         Release 1.1 Release 1.2 Saved
+   ================================ =========== =========== ===========
+   Virus                            37.63       35.61       2.02
+   Sustained throughput (workload)  36.70       34.68       2.01
+   BIST march                       38.42       36.23       2.19
+   ================================ =========== =========== ===========
+
+Almost all of the saving is in the clock network. Its buffers and gates
+fall from 3.77 to 2.13 mW at virus activity and its wires and buffer inputs
+from 2.69 to 2.48 mW, while the register, logic and repair classes move by
+0.16 mW together.

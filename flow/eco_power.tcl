@@ -2,11 +2,8 @@
 # eco_power.tcl  Core power recovery on the release 1.1 layout
 # ============================================================================
 
-# Release 1.2 sizes cells down in place on the routed database of release
-# 1.1. No cell moves and the logic is unchanged: clock buffers take the
-# smallest size that keeps their slew, data cells with slack in every mode
-# and corner take a smaller size, and the sites they free are filled. Only
-# the nets of changed cells are routed again.
+# Cells change size only, in place on release 1.1's routed database, so
+# the frozen check can compare the layouts cell for cell.
 
 set root    [file normalize [file join [file dirname [info script]] ..]]
 set results $::env(RESULTS_DIR)
@@ -33,8 +30,8 @@ set dbu   [$block getDbUnitsPerMicron]
 # slow figure.
 set clock_slew_limit [expr {$::env(DRTX_CLOCK_SLEW_NS) * 1.0}]
 
-# Growth allowed in the latest clock arrival of each tree, and its spread
-# over the earliest one of release 1.1, slow corner
+# Growth allowed in each tree's latest clock arrival over release 1.1, and
+# the spread allowed between its earliest and latest pins, slow corner
 set clock_late_growth [expr {$::env(DRTX_CLOCK_LATE_NS) * 1.0}]
 set clock_spread      [expr {$::env(DRTX_CLOCK_SKEW_NS) * 1.0}]
 
@@ -249,7 +246,7 @@ puts "clock network: [dict size $clock_parent] cells, [llength $clock_cells] buf
 
 # Earliest and latest arrival at the register and macro clock pins under
 # each root of the clock network, from the input pad's pin, and the worst
-# slew. The sign-off clock tree check measures skew and insertion so.
+# slew. The project's clock tree check measures skew and insertion so.
 proc report_clock_pins {title} {
   set roots [dict create]
   foreach inst [$::block getInsts] {
@@ -294,6 +291,8 @@ report_clock_pins "Clock pins of release 1.1, slow corner"
 
 set original [dict create]
 
+# The clock taps keep the dont_touch mark of the tree build, which is lifted
+# to resize them
 proc resize {inst master} {
   if {![dict exists $::original $inst]} {
     dict set ::original $inst [master_of $inst]
