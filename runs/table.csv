@@ -27,3 +27,4 @@ power_04_attempt_3,ECO on release 1.1's routed database: every cell at its small
 power_05_signoff,release 1.2 layout: full sign-off with --record (SIGNOFF OPEN; core power goal only),0.624,0.000,0.064,0,0,2615649,power_05_signoff.rst
 signoff_05_release_1_2,all three releases from a clean clone: SIGNOFF PASS at drtx and drtx_eco; OPEN at drtx_power (core power goal); release bars fail on it,0.624,0.000,0.064,0,0,2615649,signoff_05_release_1_2.rst
 drc_03_power_full_deck,release 1.2 GDS: kit deck with extra rules (0 markers),0.624,0.000,0.064,0,0,2615649,drc_03_power_full_deck.rst
+power_06_census,release 1.1 layout: register census (decimator loads every cycle; gating worth at most 2.2 mW at virus activity),0.880,0.000,0.076,0,0,2626077,power_06_census.rst
