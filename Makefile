@@ -19,15 +19,19 @@ TOP         := drtx_chip
 FUNC_SDC    := constraints/drtx_func.sdc
 FLOW_CONFIG := flow/config.mk
 
-# Three layouts are built. The release is release 1.0, rebuilt from rtl/
+# Four layouts are built. The release is release 1.0, rebuilt from rtl/
 # by the frozen flow. The eco is release 1.1, the ECO of eco/ done on the
 # release's routed database. The power layout is release 1.2, a sizing ECO
-# on release 1.1's routed database:  make LAYOUT=eco|power TARGET
+# on release 1.1's routed database. Release 2.0 is a new layout from the
+# netlist up, of release 1.1's logic with the patches of release2/ and the
+# settings of release2/config.mk:  make LAYOUT=eco|power|drtx2 TARGET
 LAYOUT        ?= release
 RELEASE_BUILD := build/drtx
 ECO_BUILD     := build/drtx_eco
 ECO_SRC       := $(ECO_BUILD)/src
 POWER_BUILD   ?= build/drtx_power
+DRTX2_BUILD   ?= build/drtx2
+DRTX2_SRC     := $(DRTX2_BUILD)/src
 
 ifeq ($(LAYOUT),release)
 BUILD        := $(RELEASE_BUILD)
@@ -60,9 +64,21 @@ BIST_POWER   := signoff/drtx_power_bist_power.toml
 LOAD_POWER   := signoff/drtx_power_workload_power.toml
 FULL_DECK    := signoff/drtx_power_full_deck.toml
 FLOW_VARIANT := power
+DOC_OUT      := $(BUILD)/doc
+else ifeq ($(LAYOUT),drtx2)
+BUILD        := $(DRTX2_BUILD)
+DESIGN_JSON  := design_drtx2.json
+SOURCE_DIR   := $(DRTX2_SRC)
+SIGNOFF      := signoff/drtx2.toml
+SIGNOFF_NAME := drtx2
+BIST_POWER   := signoff/drtx2_bist_power.toml
+LOAD_POWER   := signoff/drtx2_workload_power.toml
+FULL_DECK    := signoff/drtx2_full_deck.toml
+FLOW_VARIANT := drtx2
+FLOW_CONFIG  := release2/config.mk
 DOC_OUT      := doc
 else
-$(error LAYOUT must be release, eco or power)
+$(error LAYOUT must be release, eco, power or drtx2)
 endif
 
 # Sources in the order of the design file, the coefficient package first
@@ -101,7 +117,7 @@ FORCE:
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_SDC     := $(SYNTH_DIR)/$(TOP).sdc
 
-SOURCES_READY := $(if $(filter eco power,$(LAYOUT)),$(ECO_SRC)/applied.txt)
+SOURCES_READY := $(if $(filter eco power,$(LAYOUT)),$(ECO_SRC)/applied.txt,$(if $(filter drtx2,$(LAYOUT)),$(DRTX2_SRC)/applied.txt))
 
 ifneq ($(LAYOUT),power)
 $(STAMPS)/synth.sha: $(SOURCES_READY) FORCE
@@ -133,9 +149,10 @@ ORFS = DRTX_TEST_PINS_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
        NUM_CORES=4 OPENROAD_EXE=$(OPENROAD_EXE) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_NETLIST) \
        -o $(ORFS_RESULTS)/1_2_yosys.v -o $(ORFS_RESULTS)/1_2_yosys.sdc
 
-ifeq ($(LAYOUT),release)
+ifneq ($(filter release drtx2,$(LAYOUT)),)
 
-LAYOUT_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(filter-out flow/eco_%,$(sort $(wildcard flow/*))) tools/tools.mk
+LAYOUT_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(filter-out flow/eco_%,$(sort $(wildcard flow/*))) tools/tools.mk \
+                $(if $(filter drtx2,$(LAYOUT)),$(sort $(wildcard release2/*.mk release2/flow/*)))
 
 $(STAMPS)/layout.sha: $(SYNTH_NETLIST) FORCE
 	$(call content_stamp,$(LAYOUT_INPUTS),$(FLOW_VARIANT))
@@ -289,7 +306,7 @@ $(FINAL_DIR)/$(TOP).gds: $(ORFS_RESULTS)/6_final.gds flow/gds_fill.py
 	mv $(@:.gds=.new.gds) $@
 
 .PHONY: floorplan place cts route eco final
-ifeq ($(LAYOUT),release)
+ifneq ($(filter release drtx2,$(LAYOUT)),)
 floorplan: $(ORFS_RESULTS)/2_floorplan.odb
 place: $(PLACE_DIR)/$(TOP).def
 cts: $(ORFS_RESULTS)/4_cts.odb
@@ -617,6 +634,32 @@ power-breakdown: drop-maps bist-power
 	python3 scripts/power_breakdown.py --run virus=$(BUILD)/ir --run workload=$(BUILD)/workload_power \
 	  --run bist=$(BUILD)/bist_power --json $(BUILD)/power_breakdown.json | tee $(BUILD)/power_breakdown.txt
 
+# Worst setup slack of each unit after placement and repair, with ideal
+# clocks, and after global routing
+.PHONY: stage-slack
+stage-slack: $(ORFS_RESULTS)/4_cts.odb
+	@mkdir -p $(BUILD)/stage_slack
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack \
+	  SLACK_STAGE=3_5_place_dp SLACK_SDC=3_place.sdc SLACK_PARASITICS=placement \
+	  SLACK_REPORT=$(CURDIR)/$(BUILD)/stage_slack/place.rpt
+	head -n 14 $(BUILD)/stage_slack/place.rpt
+
+# Registers by unit and RTL name with their clock, gate, load per cycle and
+# power, at virus activity and sustained throughput, and the decimator's
+# register bits for each STAGE_LEVELS
+CENSUS_DIR := $(BUILD)/census
+
+.PHONY: register-census
+register-census: drop-maps
+	signoff run $(LOAD_POWER) --only power -j 4 --out $(BUILD)/workload_power
+	@mkdir -p $(CENSUS_DIR)
+	python3 scripts/register_census.py --run virus=$(BUILD)/ir --run workload=$(BUILD)/workload_power \
+	  --stage-levels --rtl $(SOURCE_DIR)/rtl --registers $(SYNTH_DIR)/$(TOP).registers.tsv \
+	  --json $(CENSUS_DIR)/register_census.json > $(CENSUS_DIR)/register_census.txt
+	python3 scripts/stage_levels.py --rtl $(SOURCE_DIR)/rtl --registers $(SYNTH_DIR)/$(TOP).registers.tsv \
+	  --json $(CENSUS_DIR)/stage_levels.json > $(CENSUS_DIR)/stage_levels.txt
+	head -n 3 $(CENSUS_DIR)/register_census.txt
+
 # Where the SRAM read data meets its capture registers
 .PHONY: sram-read-paths
 sram-read-paths: $(FINAL_DIR)/$(TOP).gds
@@ -657,6 +700,30 @@ $(ECO_SRC)/applied.txt: $(ECO_BUILD)/stamps/sources.sha
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/applied.txt
+
+# ============================================================================
+# Release 2.0 sources
+# ============================================================================
+
+# Release 1.1's patches first, then release 2.0's own, on a copy of the
+# released RTL and testbench
+DRTX2_PATCHES := $(ECO_PATCHES) $(sort $(wildcard release2/patches/*.patch))
+
+$(DRTX2_BUILD)/stamps/sources.sha: FORCE
+	$(call content_stamp,$(sort $(wildcard rtl/*.sv tb/*.sv)) $(DRTX2_PATCHES),drtx2)
+
+$(DRTX2_SRC)/applied.txt: $(DRTX2_BUILD)/stamps/sources.sha
+	rm -rf $(DRTX2_SRC)
+	mkdir -p $(DRTX2_SRC)
+	cp -r rtl tb $(DRTX2_SRC)/
+	for patch in $(DRTX2_PATCHES); do \
+	  patch -d $(DRTX2_SRC) -p1 --forward --no-backup-if-mismatch < $$patch; \
+	  echo $$patch >> $@.new; \
+	done
+	mv $@.new $@
+
+.PHONY: drtx2-sources
+drtx2-sources: $(DRTX2_SRC)/applied.txt
 
 # ============================================================================
 # Reset during BIST, before and after the ECO
