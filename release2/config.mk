@@ -9,6 +9,14 @@ DRTX2_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))flow)
 include $(DRTX2_FLOW)/../../flow/config.mk
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Release 1.1's core, from its floorplan at 52% of its synthesized area
+export PRE_FLOORPLAN_TCL = $(DRTX2_FLOW)/floorplan.tcl
+export FROZEN_CORE_SIZE  = 2028.00 2434.32
+
+# ------------------------------------------------------------------------------
 # Macros and read capture
 # ------------------------------------------------------------------------------
 
