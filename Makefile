@@ -635,14 +635,21 @@ power-breakdown: drop-maps bist-power
 	  --run bist=$(BUILD)/bist_power --json $(BUILD)/power_breakdown.json | tee $(BUILD)/power_breakdown.txt
 
 # Worst setup slack of each unit after placement and repair, with ideal
-# clocks, and after global routing
-.PHONY: stage-slack
+# clocks, and on the final layout with the extracted parasitics of the views
+.PHONY: stage-slack final-slack
 stage-slack: $(ORFS_RESULTS)/4_cts.odb
 	@mkdir -p $(BUILD)/stage_slack
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack \
 	  SLACK_STAGE=3_5_place_dp SLACK_SDC=3_place.sdc SLACK_PARASITICS=placement \
 	  SLACK_REPORT=$(CURDIR)/$(BUILD)/stage_slack/place.rpt
 	head -n 14 $(BUILD)/stage_slack/place.rpt
+
+final-slack: $(VIEW_SPEF)
+	@mkdir -p $(BUILD)/stage_slack
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/stage_slack.tcl RUN_LOG_NAME_STEM=final_slack \
+	  SLACK_STAGE=6_final SLACK_SDC=6_final.sdc SLACK_PARASITICS=$(CURDIR)/$(VIEW_DIR)/$(TOP)_slow.spef \
+	  SLACK_REPORT=$(CURDIR)/$(BUILD)/stage_slack/final.rpt
+	head -n 14 $(BUILD)/stage_slack/final.rpt
 
 # Registers by unit and RTL name with their clock, gate, load per cycle and
 # power, at virus activity and sustained throughput, and the decimator's

@@ -297,14 +297,20 @@ def check_settings(report, settings, fastroute):
     report.figure("KEEPOUT_SIZE setting", keepout + " um", float(keepout) == KEEPOUT_SIZE)
 
 
-def check_die(report, design):
+def check_die(report, design, frozen_die):
     die = design["die"]
     rows = design["rows"]
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[3] for row in rows))
     width, height = die[2] - die[0], die[3] - die[1]
     aspect = max(width, height) / min(width, height)
-    report.figure("die", "%.0f x %.0f um" % (width, height), True)
+    if frozen_die:
+        frozen = tuple(float(side) for side in frozen_die.split("x"))
+        report.figure("die", "%.0f x %.0f um" % (width, height),
+                      abs(width - frozen[0]) < 0.001 and abs(height - frozen[1]) < 0.001,
+                      "frozen at %s um" % frozen_die)
+    else:
+        report.figure("die", "%.0f x %.0f um" % (width, height), True)
     report.figure("core", "%.2f x %.2f um" % (core[2] - core[0], core[3] - core[1]), True,
                   "from (%.2f, %.2f)" % (core[0], core[1]))
     report.figure("die aspect", "%.3f" % aspect, aspect <= MAX_ASPECT, "at most %.1f" % MAX_ASPECT)
@@ -496,6 +502,7 @@ def main():
     parser.add_argument("--netlist", default=os.path.join(ROOT, "build/drtx/synth/drtx_chip.v"))
     parser.add_argument("--config", default=os.path.join(ROOT, "flow/config.mk"))
     parser.add_argument("--fastroute", default=os.path.join(ROOT, "flow/fastroute.tcl"))
+    parser.add_argument("--die", help="frozen die outline as WIDTHxHEIGHT in um")
     args = parser.parse_args()
 
     for path in [args.def_file, args.netlist, args.config, args.fastroute] + LEF_FILES:
@@ -508,7 +515,7 @@ def main():
     report = Report()
 
     check_settings(report, read_settings(args.config), open(args.fastroute).read())
-    core = check_die(report, design)
+    core = check_die(report, design, args.die)
     check_utilization(report, design, masters, read_netlist_masters(args.netlist), core)
     check_keepout(report, design, masters, core)
     check_pads(report, design, masters)

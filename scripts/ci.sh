@@ -47,6 +47,11 @@ step eco_function signoff run signoff/drtx_eco.toml --only lock,design,bench -j 
 step power_function signoff run signoff/drtx_power.toml --only lock,design,bench -j 8 \
   --out "$LOG_DIR/signoff_power_function"
 
+# Release 2.0: its own patched copy of the sources and its testbench
+step drtx2_sources make LAYOUT=drtx2 drtx2-sources
+step drtx2_function signoff run signoff/drtx2.toml --only lock,design,bench -j 8 \
+  --out "$LOG_DIR/signoff_drtx2_function"
+
 # ==============================================================================
 # Flow through global placement
 # ==============================================================================
@@ -56,6 +61,14 @@ step early signoff run signoff/drtx.toml --early build/drtx/place/drtx_chip.def 
   --out "$LOG_DIR/signoff_early"
 step floorplan python3 scripts/check_floorplan.py build/drtx/place/drtx_chip.def
 step scan_shift make scan-sim
+
+# Release 2.0's flow, held to release 1.1's die
+step drtx2_flow make LAYOUT=drtx2 ci-flow
+step drtx2_early signoff run signoff/drtx2.toml --early build/drtx2/place/drtx_chip.def \
+  --out "$LOG_DIR/signoff_drtx2_early"
+step drtx2_floorplan python3 scripts/check_floorplan.py build/drtx2/place/drtx_chip.def \
+  --netlist build/drtx2/synth/drtx_chip.v --die 2769x3175
+step drtx2_scan_shift make LAYOUT=drtx2 scan-sim
 
 echo "checks: $passed passed, $failed failed"
 if [ "$failed" -gt 0 ]; then

@@ -8,11 +8,11 @@ load_design $::env(SLACK_STAGE).odb $::env(SLACK_SDC)
 if {$::env(SLACK_PARASITICS) eq "placement"} {
   estimate_parasitics -placement
 } else {
-  estimate_parasitics -global_routing
+  read_spef -corner slow $::env(SLACK_PARASITICS)
 }
 
 set report [open $::env(SLACK_REPORT) w]
-puts $report "Setup slack at the slow corner, stage $::env(SLACK_STAGE), $::env(SLACK_PARASITICS) parasitics"
+puts $report "Setup slack at the slow corner, stage $::env(SLACK_STAGE), parasitics from $::env(SLACK_PARASITICS)"
 puts $report ""
 puts $report [format "%-36s %10s %8s" Unit "Slack(ns)" Paths]
 set unit_pins {}
