@@ -45,6 +45,10 @@ synth_run = $(SYNTH_EXE) tools/synth.tcl $(1) $(2) $(3) $(4)
 # Four-state run on the kit's cell models, without timing: $(call sim_gates,TOP)
 sim_gates = $(SIM_EXE) sim -nospecify --threads 4 --seed 1 --top $(1)
 
+# Four-state run on the kit's cell models with their timing, for SDF
+# annotation: $(call sim_timed,TOP)
+sim_timed = $(SIM_EXE) sim --threads 4 --seed 1 --top $(1)
+
 # Verilator build of a testbench: $(call sim_verilate,TOP,DIR,TIMESCALE)
 sim_verilate = $(SIM_EXE) verilate --binary --timing -j 4 -Wno-fatal --timescale $(3) \
                --top-module $(1) --Mdir $(2) -o $(1)
@@ -73,6 +77,10 @@ MUTANT_LIB := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 # Word-level reference of a block: $(call synth_reference,TOP,OUT,FILES)
 synth_reference = $(SYNTH_EXE) ref --top $(1) --lib $(MUTANT_LIB) --ignore-assertions -o $(2) $(3)
+
+# Block synthesis with one parameter of the top, the netlist and sources
+# appended by the caller: $(call synth_block_param,TOP,NAME=VALUE)
+synth_block_param = $(SYNTH_EXE) --top $(1) --lib $(MUTANT_LIB) --threads 4 --same-polarity -G $(2) -o
 
 # Block synthesis without constraints: $(call synth_block,TOP,OUT,FILES)
 synth_block = $(SYNTH_EXE) --top $(1) --lib $(MUTANT_LIB) --threads 4 --same-polarity -o $(2) $(3)
