@@ -667,6 +667,15 @@ register-census: drop-maps
 	  --json $(CENSUS_DIR)/stage_levels.json > $(CENSUS_DIR)/stage_levels.txt
 	head -n 3 $(CENSUS_DIR)/register_census.txt
 
+# Glitch power of the decimator at each stage depth, from zero-delay and
+# SDF-annotated runs of its netlist on the virus's tones, with release 1.1's
+# wires and register power (make LAYOUT=eco power-breakdown first)
+.PHONY: glitch-estimate
+glitch-estimate:
+	SYNTH="$(call synth_block_param,drtx_decimator,TAPS=79)" \
+	SIM_ZERO="$(call sim_gates,glitch_decimator_tb)" SIM_TIMED="$(call sim_timed,glitch_decimator_tb)" \
+	STA="$(STA_EXE)" scripts/glitch_estimate.sh build/glitch $(ECO_BUILD)
+
 # Where the SRAM read data meets its capture registers
 .PHONY: sram-read-paths
 sram-read-paths: $(FINAL_DIR)/$(TOP).gds
