@@ -11,7 +11,9 @@ and who worked concrete cases through it. A second review of the plan added
 cases R1 to R4, and finding T1 came from a directed run. The release 1.1 ECO
 that fixes T1 was worked through in the same way, which added E1 and E2,
 and the review of release 1.1 added P1 to P3, with P4 from the power
-recovery plan of release 1.2.
+recovery plan of release 1.2. The review of release 1.2 added P5 and P6,
+the review of the plan for release 2.0 added D1 to D4, and a review of its
+Design Specification section added the G findings.
 Table 1 lists every finding with the failing case, its
 severity, the change made and the test or run that covers it. A test named
 ``+test=NAME`` is a run of the top-level testbench. Sign-off items are named
@@ -156,6 +158,86 @@ as the sign-off command reports them.
      - major
      - Release 1.2 takes the best of three attempts (35.61 mW) and keeps every timing target. The goal stays open in the pending list. Clock gating in the decimator is the change for a new layout
      - Runs power 02 to 04 (36.13, 35.61 and 34.41 mW, the last with every cell at its smallest and every timing target broken); sign-off 05
+   * - P5
+     - Release 1.2 spent margin for its 2.0 mW: worst setup from +0.880 to +0.624 ns, hold at fast from +0.076 to +0.064 ns, skew up to 0.447 ns. Its 1,061 resized data cells save under 0.05 mW, and 713 of them drive nets that the virus never toggles, yet they add to the 3,159 rerouted nets
+     - minor
+     - Release 2.0 sizes the clock tree for its load when the tree is built, and sizes no data cell for power. Its goals hold setup at 1.0 ns and hold at release 1.1's 0.076 ns
+     - Sign-off of release 2.0 (setup, hold and clock figures); ``make LAYOUT=drtx2 power-breakdown``
+   * - P6
+     - The Design Specification, section 12.4, and the README named clock gating in the decimator as the change that would reach the power goal. The filter takes two samples on every cycle, so its registers load on every cycle and a gate in front of them would stay open
+     - minor
+     - The register census shows that none of the decimator's 2,276 registers has an enable and half of their bits change on each cycle, and that gating elsewhere is worth at most about 2.2 mW. Section 12.4 and the README now name the register count of the decimator's tree, and section 13 takes it
+     - Run power 06 (``make LAYOUT=eco register-census``)
+   * - D1
+     - A capture gate treated as a plain sink of the line_clk tree: driving its 32 registers directly gives about 0.9 ns of clock slew at the slow corner, and balancing only its input leaves the bank about 0.55 ns late. The lane taps are worse (1.50 ns from tap input to B_CLK)
+     - major
+     - The tree builder builds one tree for each pad through every gate and balances the gated branches against the rest. Only the forwarded lane clock taps are kept, as leaves with the output registers behind them. Skew and slew are measured at register and macro clock pins
+     - ``make LAYOUT=drtx2 check-clock-tree`` at every mode and corner; the sign-off command's clocks check
+   * - D2
+     - Removing a register bank books the clock and data power saved but none of the extra switching through up to ten adder levels under full-scale noise, so the goal can pass while real power rises
+     - medium
+     - The glitch power of the decimator was estimated at every candidate depth from zero-delay and SDF-annotated runs. At K = 10 it is 5.28 mW against 1.91 mW at K = 3, and the net saving, 3.81 mW, is within 0.12 mW of the best (K = 7). The plan and the README state the part that sign-off does not count
+     - Run power 07 (``make glitch-estimate``)
+   * - D3
+     - One adder level is about 1.1 ns at the slow corner, so the largest K with 1.0 ns at placement can fall to 0.7 to 0.9 ns after extraction
+     - medium
+     - K is the largest value that keeps at least 1.4 ns at placement and 1.0 ns on the routed and extracted layout. K = 10 keeps 2.58 ns at placement
+     - Run place 02 (``make LAYOUT=drtx2 stage-slack``); ``make LAYOUT=drtx2 final-slack`` and the sign-off run of release 2.0
+   * - D4
+     - About 400 fewer registers in the frozen outline lower the starting utilization and the synthesized count
+     - low
+     - Release 2.0 keeps release 1.1's core and states its own figures, 50.99% and 17,328 standard cells, with no cell added to restore them
+     - The floorplan check on release 2.0 with the frozen die (``--die 2769x3175``); the README's targets table
+   * - G1
+     - With the capture gate balanced into the line_clk tree, the capture registers lose the gate delay by which release 1.1 clocked them after B_CLK, and a 0.3 ns skew bound could take the read path under 1.0 ns
+     - major
+     - B_CLK and the capture gate are pins of one balanced tree, and the registers stand about 50 µm from their pins with no buffer, which gains more than the gate delay. The read slack is measured for every bit
+     - ``make LAYOUT=drtx2 sram-read-paths`` (worst read slack 1.425 ns, extracted, slow corner); sign-off of release 2.0
+   * - G2
+     - Each BIST port A compare register takes a function of two A_DOUT bits, so two gate levels and the wire must fit in about 1.5 ns after the macro's clock to output, with 1.0 ns of it as the goal
+     - major
+     - The compare cells are placed in line with their two pins, in the row beyond the register, and the path carries no buffer. It is the least slack of the chip, and meets the goal with 0.13 ns to spare. Registering the 32 bits first would change the engine's read latency, which the plan does not need
+     - Sign-off of release 2.0, bist and func at the slow corner (worst setup path)
+   * - G3
+     - The plan put one adder level at 1.1 ns, which ten levels in one 10 ns stage contradict, and the slack rule uses ideal clocks, so the 0.4 ns between the bounds must cover the tree's skew too
+     - major
+     - Section 13.3 states the level cost that the runs show (0.3 to 0.8 ns), names K = 7 as the fallback, and holds the bound on the routed and extracted layout with the built tree
+     - Run place 02; ``make LAYOUT=drtx2 final-slack`` (decimator on the routed layout)
+   * - G4
+     - The lane output registers hang two buffers below a leaf, so they could widen the line_clk skew past 0.6 ns, and the plan called the serializer hold met "as in section 9", where it is met by hold repair
+     - major
+     - The structure is release 1.0's, which met skew and the port hold. The clock tree check measures skew over every line_clk register, the output registers included, and sign-off times the lane ports with the board's 5 pF. Section 13.5 now says that hold repair adds the delay
+     - ``make LAYOUT=drtx2 check-clock-tree`` (line_clk skew at every corner and mode); sign-off port timing
+   * - G5
+     - The tree's slew aim of 0.15 ns equals the sign-off limit, with no room for routing
+     - note
+     - The sign-off limit is 150 ps at the typical corner, and the aim is at the slow corner, where slews are about half again as long, so the routed tree has about a third in hand. Section 13.5 states the corner
+     - Sign-off clocks check (clock pin slew at the typical corner)
+   * - G6
+     - A hold point keyed to a fixed group phase would move by the three cycles of latency that release 2.0 removes, and miss the frame word it aims at
+     - note
+     - The testbench predicts each frame start from the SYNC words seen at the lane pins and fails a hold that is first seen at another word than the one asked for, so the points follow the latency. The g points bracket the group boundary by 32 cycles, far more than three
+     - ``make LAYOUT=drtx2 directed`` (8 of 8 hold runs pass on release 2.0's RTL)
+   * - G7
+     - The plan priced a register bit at 7.12, 7.25 and 7.81 µW in different tables, and left out that the capture registers' outputs now carry the long nets to the read selects
+     - minor
+     - Each table now says what its price holds: 7.12 µW for the changed bits' own power, 1.32 µW for a sink's share of the clock tree, and 7.81 µW as internal and leakage power plus that share in the glitch estimate. The long read-select nets are measured in the breakdown of release 2.0
+     - ``make LAYOUT=drtx2 power-breakdown`` against Table 19
+   * - G8
+     - The plan gave no row budget for the pin channel, which the two regions and the write-side logic share
+     - minor
+     - Section 13.4 gives it: 13 rows between the halos, six in the regions and seven for the rest, across the quad's width
+     - The placement and routing checks of release 2.0's sign-off; routed without overflow
+   * - G9
+     - If scan conversion wired a reset into the BIST_EN trail registers, finding T1 would return
+     - note
+     - Synthesis makes them flops with no asynchronous reset, now on scan chains, and the sign-off bench repeats release 1.1's reset runs during BIST, at the strike cycles 8586, 8611 and 4818
+     - Sign-off bench of release 2.0 (the further runs); ``make LAYOUT=drtx2 scan-sim``
+   * - G10
+     - The starting utilization of 50.99% meets the planned 52% only within the floorplan check's band of 50 to 54%
+     - note
+     - The band is the tolerance of the floorplan check, which the requirements' 52% starting utilization sets as the plan. D4 gives the reason for the lower figure
+     - The floorplan check on release 2.0
 
 Three mutants of the sign-off draw survive. One of the register file
 (read_now stuck at 1 in the DISCARDS1 latch condition) shows only once a

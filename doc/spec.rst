@@ -717,8 +717,11 @@ to 0.45 ns instead, and saved 2.0 mW. Attempt 3 sized every cell to its
 smallest with no limit at all, as a bound on the lever: it breaks setup,
 hold, skew and slew, and still draws 34.41 mW. Sizing cannot reach 33.8 mW
 because the registers, which no ECO can make smaller, draw 25.6 mW of the
-37.6 mW. Clock gating in the decimator, whose registers take most of it, is
-the change that would, and it needs a logic change and a new layout.
+37.6 mW. A clock gate in front of the decimator's registers would stay
+open, because the filter takes two samples on every cycle and each of its
+registers loads on every cycle (run power 06). The change that reaches the
+goal is fewer registers in the decimator's adder tree, which needs a logic
+change and a new layout (section 13).
 
 Release 1.2 is attempt 2. Its power goal stands in the pending list with
 the figure of sign-off 05. Table 16 gives its core logic power at the three
@@ -739,3 +742,229 @@ Almost all of the saving is in the clock network. Its buffers and gates
 fall from 3.77 to 2.13 mW at virus activity and its wires and buffer inputs
 from 2.69 to 2.48 mW, while the register, logic and repair classes move by
 0.16 mW together.
+
+13 Release 2.0: Second Implementation
+=====================================
+
+Release 2.0 is a new layout of the chip from the netlist up. Its logic is
+release 1.1's with one change in the decimator, and its clocks, modes,
+ports, pads and pad order, die outline, keep-out, macro places and power
+grid are those of release 1.1. Three things change, each for a cause found
+in the records of releases 1.1 and 1.2:
+
+* The decimator's carry-save tree takes no register inside it, where
+  release 1.1 took one every three compressor levels.
+* Each SRAM's read capture registers and capture gate, and the BIST port A
+  compare registers of its A_DOUT pins, are placed in a region in front of
+  the macro's data pins.
+* Each clock domain has one tree from its input pad, built through its
+  clock gates and balanced against them, and sized for its load.
+
+Release 2.0 has three goals of its own, fixed in its sign-off configuration
+before its first sign-off run: core logic power (chip power less the SRAMs
+and the pads) of at most 33.8 mW at virus activity, 90% of release 1.1's
+37.6 mW; setup slack of at least 1.0 ns in every mode, a tenth of the
+period; and hold slack of at least 0.076 ns, release 1.1's. The clock
+network's power, by the breakdown of run power 01, must not exceed release
+1.2's 4.61 mW. Every limit of the earlier releases holds unchanged.
+
+13.1 Register census
+--------------------
+
+Run power 06 sorted release 1.1's 4,894 registers by unit and RTL name at
+virus and workload activity, with the fraction of clock cycles on which
+each bit takes a new value. Table 17 gives the units.
+
+.. table:: Table 17. Registers of release 1.1 by unit at virus activity
+
+   =========================== ====== ============ ========= ========= ===========
+   Unit                        Bits   Clock        Behind a  New value Power (mW)
+                                                   gate      per cycle
+   =========================== ====== ============ ========= ========= ===========
+   Decimator                   2,276  adc_clk      0%        50.1%     16.51
+   Compressor                    564  adc_clk      85%       6.8%      1.57
+   Packer                        201  adc_clk      59%       11.5%     0.60
+   Lane buffers (two)            628  adc, line    41%       4.3%      1.71
+   Frame builders (two)          452  line_clk     0%        18.5%     2.29
+   Status and configuration      344  own, ring    0%        0.9%      0.91
+   Register file and ring        140  ring_clk     0%        0.0%      0.15
+   BIST control and engines      252  all three    86%       0.0%      0.09
+   Capture and synchronizers      37  own          0%        33.1%     0.22
+   =========================== ====== ============ ========= ========= ===========
+
+The decimator loads every register on every cycle. None of its registers
+has an enable, capture_valid stays high from reset on, and half of its bits
+change on each cycle, as random data does. A clock gate in front of them
+would never close. Elsewhere, the groups whose enable is off on most cycles
+hold 1,709 bits, whose clock pins draw 1.91 mW, and a gate could save at
+most 1.66 mW of it. Registers without an enable whose bits change on under
+10% of cycles add at most 0.54 mW, and would need new enable logic.
+Gating is therefore worth at most about 2.2 mW on the chip, before the cost
+of the gates and their enables, and release 2.0 adds none.
+
+The lever that the census supports is the register count of the
+decimator's tree. Table 18 gives the register bits for each value of
+STAGE_LEVELS, the number of compressor levels between tree registers, from
+the RTL's own reduction plan of ten levels. The I path's delay line and the
+valid line shorten with the latency. At K = 3 the plan equals release 1.1's
+synthesis bit for bit (599, 228 and 82 tree bits).
+
+.. table:: Table 18. Decimator register bits by STAGE_LEVELS
+
+   ====== ================== ========== ======== ============= ===========
+   K      Registered levels  Tree bits  Latency  Bits changed  Register
+                                                 against K = 3 power (mW)
+   ====== ================== ========== ======== ============= ===========
+   3      3, 6, 9            909        10       0             0
+   4      4, 8               542        9        -380          -2.71
+   5      5                  316        8        -619          -4.41
+   6      6                  228        8        -707          -5.03
+   7      7                  156        8        -779          -5.55
+   10     none               0          7        -948          -6.75
+   ====== ================== ========== ======== ============= ===========
+
+Latency counts adc_clk cycles from the capture register to dec_valid. The
+power column prices each bit at 7.12 µW, the mean power (internal,
+switching and leakage) of the bits that change at virus activity, and
+leaves out their share of the clock tree.
+
+13.2 Levers
+-----------
+
+Table 19 gives each lever with its cause, the saving expected before any
+layout, and its risk. Savings are against release 1.1 at virus activity.
+
+.. table:: Table 19. Release 2.0 power levers
+
+   ============================ ===================================== ============= ==================================
+   Lever                        Cause                                 Expected (mW) Risk
+   ============================ ===================================== ============= ==================================
+   No register inside the       948 register bits that load on every  6.75          Decimator setup slack (D3), more
+   decimator's tree (K = 10)    cycle (Table 18)                                    glitches through ten adder levels
+                                                                                    (D2), a latency change
+   Clock leaves of those        About 1.32 µW of tree power for each  1.2           None beyond the above
+   registers                    sink (6.47 mW over 4,894 sinks)
+   One tree per domain, sized   Three cascaded trees to the SRAM      0.7           Skew, insertion, lane output hold
+   for its load                 ports, 38 of 66 buf_16 on one to four               (D1)
+                                loads; release 1.2 reached 4.61 mW
+                                by sizing alone
+   Read capture at the pins     265 repair buffers on B_DOUT nets     0.1           Region density, BIST port A
+                                                                                    compare timing
+   No sizing for power          Release 1.2 resized 1,061 data cells  0             None
+                                for under 0.05 mW (P5)
+   Clock gating                 At most 2.2 mW outside the decimator  Not taken     New enable logic in every unit
+   ============================ ===================================== ============= ==================================
+
+The levers taken sum to about 8.7 mW, which would bring core logic power
+to about 28.9 mW, 4.9 mW under the goal. The sign-off power check counts no
+glitch power, and the deeper tree adds about 3.4 mW of it (section 13.3),
+which is still 1.5 mW inside the goal if it were counted.
+
+13.3 Decimator
+--------------
+
+The release's patch sets STAGE_LEVELS to the largest value that leaves the
+decimator at least 1.4 ns of setup slack after placement and repair, with
+ideal clocks, and 1.0 ns on the routed and extracted layout, both at the
+slow corner. The 0.4 ns between the two bounds covers the loss from
+placement to the routed layout, where the clock tree's skew and the
+extracted wires come in. Placement runs of the release flow at K = 6, 7
+and 10 gave the decimator 4.26, 3.97 and 1.49 ns (run place 02), so one
+compressor level costs about 0.3 to 0.8 ns there, depending on the columns
+that it adds. With the capture registers placed at their pins and the
+final outline, K = 10 gives 2.58 ns, so K = 10, and the tree has no
+register inside. The same logic moved by over 1 ns between runs with the
+placement of the rest of the chip, so the bound is held on each run. K = 7,
+with 3.97 ns at placement and a net power within 0.12 mW of K = 10
+(Table 20), is the fallback. The decimator's path runs from the pair
+subtraction registers through ten adder levels into the constant fold's
+registers.
+
+The decimator's latency falls from 10 to 7 adc_clk cycles. The I path is a
+delay line whose tap follows the latency (I_TAP = I_DELAY + LATENCY - 3),
+and the valid line that marks dec_valid and dec_first is LATENCY - 1 long,
+so I and Q of one output stay aligned and a block still starts on
+dec_first. The compressor sees the same handshake three cycles earlier, and
+its own exponent latency, at most 4 cycles after a block's last sample, is
+inside the compressor and does not change. The testbench, unchanged, compares
+every word of every frame with its reference model of the filter,
+compressor and packer, which is written by group sequence number and does
+not depend on the pipeline's latency, on the release's RTL and netlists.
+
+Deeper logic between registers switches more often on its way to a
+settled value, and the sign-off power check, which runs without cell
+delays, counts none of it. Run power 07 estimated that share from zero-delay
+and SDF-annotated runs of the decimator alone, unplaced, at the typical
+corner, on the virus's tones. Table 20 gives the result against STAGE_LEVELS
+of 3.
+
+.. table:: Table 20. Decimator glitch power by STAGE_LEVELS (estimate, mW)
+
+   ====== ============ ============ ============ ============
+   K      Glitch power Glitch       Register     Net saving
+                       growth       saving
+   ====== ============ ============ ============ ============
+   3      1.91         0            0            0
+   5      3.09         1.18         4.62         3.44
+   6      3.45         1.54         5.30         3.76
+   7      3.83         1.92         5.85         3.93
+   10     5.28         3.37         7.17         3.81
+   ====== ============ ============ ============ ============
+
+The register saving here prices each register at 7.81 µW, its internal and
+leakage power (6.49 µW) and its share of the clock network (1.32 µW). The
+power of its output net is left out, because the annotated runs count it
+with the logic. The net saving is largest at K = 7 and
+0.12 mW lower at K = 10, a difference well inside the accuracy of an
+unplaced estimate, so K = 10 is kept as the slack rule gives it. The
+sign-off figure of release 2.0 leaves out about 5.3 mW of glitch power in
+the decimator, where release 1.1's left out 1.9 mW, so on this estimate the
+power that the goal measures overstates release 2.0's real saving by
+about 3.4 mW. Glitches elsewhere on the chip were not estimated.
+
+13.4 Floorplan and placement
+----------------------------
+
+The core keeps release 1.1's 2028.00 x 2434.32 µm, so the die, pads, macros
+and grid stay where they were. With 948 fewer registers the starting
+utilization falls from 51.96% to 50.99%, inside the floorplan check's 50 to
+54%, and synthesis gives 17,328 standard cells and 3,946 registers, against
+18,331 and 4,894. Both are release 2.0's own figures, and no cell is added
+to restore them.
+
+Each macro has a region three rows deep just outside its halo on its pin
+side, as wide as the macro plus a register on each side. The 32 capture
+registers stand in the row nearest the macro, each in line with its B_DOUT
+pin, the 16 BIST port A compare registers in the next row, each between its
+two A_DOUT pins, and their compare logic in the third. All are placed
+before global placement and marked firm, and the capture gate is placed by
+the placer inside the region. The read data pins are about 50 µm from their
+registers, the width of the halo and one row, so no B_DOUT or A_DOUT net
+needs a buffer. ``make sram-read-paths`` reports the distances, the
+buffers and each bit's read slack. Each compare register takes a function
+of two A_DOUT bits and the expected value, two gate levels, and its path
+has about 1.5 ns after the macro's clock to output at the slow corner, the
+least of the chip.
+
+Each pin channel is 129.14 µm tall: two halos of 40 µm and 13 rows. The two
+regions take six rows, and seven remain for the write registers, the port
+B compare logic and the read selects, as wide as the quad (1,451 µm).
+
+13.5 Clock trees
+----------------
+
+The tree builder makes one tree for each input pad, through every clock
+gate, and balances the gated branches against the rest, with a slew aim of
+0.15 ns at the slow corner and a skew bound of 0.3 ns. The sign-off limit
+on clock slew is 150 ps at the register clock pins at the typical corner,
+where the same tree gives about two thirds of its slow-corner slew. Each
+SRAM's B_CLK and the clock gate of its capture registers are pins of the
+same tree, so the registers behind the gate are balanced against B_CLK and
+the rest of line_clk. The only taps kept are the forwarded lane clocks, as
+in releases 1.0 to 1.2: each lane's clock pad hangs on a buffer that the
+builder balances as a leaf, and the lane's output registers on two buffers
+behind it. Data then leaves a buffer delay after the clock edge, and hold
+repair adds the rest of the serializer's 0 ns hold at 5 pF as delay on the
+data, from over 4 ns of setup margin (section 9). The project's clock tree
+check measures skew over every register and macro clock pin of a domain,
+the lane output registers included.

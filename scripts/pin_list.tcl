@@ -434,6 +434,10 @@ proc mode_use {mode port} {
 # Scan chains traced in the layout
 # ============================================================================
 
+# Hold repair on the ADC inputs strings up to a dozen delay cells ahead of
+# a chain's first flop
+set ::scan_trace_depth 32
+
 # From a net through buffers, delay cells and the resizer's inverter pairs
 # to the scan inputs and scan-out multiplexers that it reaches. A load
 # behind an odd number of inverters is marked, as no chain may invert.
@@ -444,7 +448,7 @@ proc scan_loads {net} {
   while {[llength $queue] > 0} {
     lassign [lindex $queue 0] net inverted depth
     set queue [lrange $queue 1 end]
-    if {[dict exists $seen "[$net getName] $inverted"] || $depth > 8} {
+    if {[dict exists $seen "[$net getName] $inverted"] || $depth > $::scan_trace_depth} {
       continue
     }
     dict set seen "[$net getName] $inverted" 1
@@ -471,7 +475,7 @@ proc scan_out_port {net} {
   while {[llength $queue] > 0} {
     lassign [lindex $queue 0] net inverted depth
     set queue [lrange $queue 1 end]
-    if {$depth > 8} {
+    if {$depth > $::scan_trace_depth} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -530,6 +534,15 @@ dict for {name record} $pads {
   dict set scan_use $port "scan-in $chain"
   dict set scan_use $out_port "scan-out $chain"
   dict set chain_lengths $chain [list $port $out_port $length]
+}
+set scan_muxes 0
+foreach inst [$block getInsts] {
+  if {[regexp {u_scan_out_\d+} [$inst getName]]} {
+    incr scan_muxes
+  }
+}
+if {[dict size $chain_lengths] != $scan_muxes} {
+  lappend faults "[dict size $chain_lengths] scan chains traced from input pads, against $scan_muxes scan-out multiplexers"
 }
 if {[dict size $chain_lengths] == 0} {
   lappend faults "no scan chain found from any input pad"
