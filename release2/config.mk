@@ -16,6 +16,10 @@ include $(DRTX2_FLOW)/../../flow/config.mk
 export PRE_FLOORPLAN_TCL = $(DRTX2_FLOW)/floorplan.tcl
 export FROZEN_CORE_SIZE  = 2028.00 2434.32
 
+# A band of device fill around the keep-out, for Activ coverage
+export PRE_MACRO_PLACE_TCL = $(DRTX2_FLOW)/keepout.tcl
+export KEEPOUT_FILL_BAND   = 90
+
 # ------------------------------------------------------------------------------
 # Macros and read capture
 # ------------------------------------------------------------------------------
