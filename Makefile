@@ -587,34 +587,42 @@ mutant-proof: $(SOURCES_READY)
 early: $(PLACE_DIR)/$(TOP).def
 	signoff run $(SIGNOFF) --early $(PLACE_DIR)/$(TOP).def
 
-# All three layouts from a clean checkout. Release 1.0's layout comes
+# All four layouts from a clean checkout. Release 1.0's layout comes
 # first, since release 1.1's ECO starts from its database, and release
-# 1.1's ECO database before release 1.2's. The three levels are then checked
-# side by side, each sign-off run on a third of the cores.
-SIGNOFF_JOBS := 5
+# 1.1's ECO database before release 1.2's. Release 2.0's layout is built
+# beside them. The four levels are then checked side by side, each sign-off
+# run on a quarter of the cores.
+SIGNOFF_JOBS := 4
 LEVEL_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-.PHONY: signoff-release signoff-eco signoff-power
+.PHONY: signoff-release signoff-eco signoff-power signoff-drtx2
 # The levels run as separate serial makes, because the flow's final stages
 # must not run side by side within one level.
 signoff:
-	$(LEVEL_MAKE) LAYOUT=release eco place
+	$(LEVEL_MAKE) LAYOUT=drtx2 eco place & drtx2_layout=$$!; \
+	$(LEVEL_MAKE) LAYOUT=release eco place; \
+	wait $$drtx2_layout
 	$(LEVEL_MAKE) LAYOUT=eco eco
 	$(LEVEL_MAKE) signoff-release & release_job=$$!; \
 	$(LEVEL_MAKE) signoff-eco & eco_job=$$!; \
+	$(LEVEL_MAKE) signoff-drtx2 & drtx2_job=$$!; \
 	power=0; $(LEVEL_MAKE) signoff-power || power=$$?; \
 	release=0; wait $$release_job || release=$$?; \
 	eco=0; wait $$eco_job || eco=$$?; \
-	test $$release -eq 0 && test $$eco -eq 0 && test $$power -eq 0
+	drtx2=0; wait $$drtx2_job || drtx2=$$?; \
+	test $$release -eq 0 && test $$eco -eq 0 && test $$power -eq 0 && test $$drtx2 -eq 0
 
-signoff-release signoff-eco signoff-power: signoff-%:
-	@mkdir -p build/drtx$(subst _release,,_$*)
-	$(LEVEL_MAKE) LAYOUT=$* signoff-level > build/drtx$(subst _release,,_$*)/signoff_level.log 2>&1 \
-	  || { tail -n 40 build/drtx$(subst _release,,_$*)/signoff_level.log; exit 1; }
-	tail -n 3 build/drtx$(subst _release,,_$*)/signoff_level.log
+level_build = $(if $(filter release,$(1)),$(RELEASE_BUILD),$(if $(filter drtx2,$(1)),$(DRTX2_BUILD),build/drtx_$(1)))
+
+signoff-release signoff-eco signoff-power signoff-drtx2: signoff-%:
+	@mkdir -p $(call level_build,$*)
+	$(LEVEL_MAKE) LAYOUT=$* signoff-level > $(call level_build,$*)/signoff_level.log 2>&1 \
+	  || { tail -n 40 $(call level_build,$*)/signoff_level.log; exit 1; }
+	tail -n 3 $(call level_build,$*)/signoff_level.log
 
 signoff-level: final views reports scan-sim xcheck check-clock-tree check-tm2 directed mutant-proof pins drop-maps bist-power picture \
-               $(if $(filter eco,$(LAYOUT)),eco-reset-runs) $(if $(filter eco power,$(LAYOUT)),power-breakdown)
+               $(if $(filter eco,$(LAYOUT)),eco-reset-runs) $(if $(filter eco power drtx2,$(LAYOUT)),power-breakdown) \
+               $(if $(filter drtx2,$(LAYOUT)),sram-read-paths final-slack)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
 
 # The kit's extra rules take hours on one core, so they run apart from

@@ -45,6 +45,9 @@ RING_MASTERS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad")
 
 RAILS = ["VDD", "VSS"]
 
+# The process monitor keep-out in the north-west core corner
+KEEPOUT_UM = 400.0
+
 
 class Miss(Exception):
     pass
@@ -190,9 +193,12 @@ def read_layout(path, masters):
         if statement.startswith("- PLACEMENT") and "+ SOFT" not in statement and "+ PARTIAL" not in statement:
             for rect in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement):
                 blockages.append(tuple(float(value) / dbu for value in rect))
-    keepouts = [box for box in blockages if not any(overlaps(box, sram) for name, sram in layout["srams"])]
+    # Release 2.0 adds a fill band around the keep-out, a larger blockage
+    keepouts = [box for box in blockages if not any(overlaps(box, sram) for name, sram in layout["srams"])
+                and abs(box[2] - box[0] - KEEPOUT_UM) < 0.01 and abs(box[3] - box[1] - KEEPOUT_UM) < 0.01]
     if len(keepouts) != 1:
-        raise Miss("%d placement blockages clear of the SRAMs, one keep-out expected" % len(keepouts))
+        raise Miss("%d placement blockages of %.0f um square clear of the SRAMs, one keep-out expected"
+                   % (len(keepouts), KEEPOUT_UM))
     layout["keepout"] = keepouts[0]
 
     # Supply pins on the bond pads, which the solver takes for its sources
