@@ -946,6 +946,16 @@ of two A_DOUT bits and the expected value, two gate levels, and its path
 has about 1.5 ns after the macro's clock to output at the slow corner, the
 least of the chip.
 
+The keep-out holds no Activ, so every 800 µm window that contains it
+relies on the cells around it for the kit's Activ coverage of at least 25%
+(AFil.g2). Release 1.1 had 25.22% in the window at (400, 2000) µm, and
+release 2.0's smaller decimator left 23.97% there. The rows within 90 µm of
+the keep-out's south and east edges are therefore cut, so that device fill,
+at 57% Activ, takes that band in place of cells and filler cells. The band
+takes 77,000 µm² of rows from the window and raises it to 27.57% (26.45% at
+worst on a 50 µm grid of windows). It ends 1.5 µm short of the lane 0 SRAM
+at the east, so it cannot be wider.
+
 Each pin channel is 129.14 µm tall: two halos of 40 µm and 13 rows. The two
 regions take six rows, and seven remain for the write registers, the port
 B compare logic and the read selects, as wide as the quad (1,451 µm).
