@@ -11,10 +11,14 @@ ring, seal ring and fill. This document gives what the board, the optical
 module, the receiver and the test floor must provide, and what is delivered
 with the chip. Pin functions, formats and registers are in the Trieste-DRTX
 Interface Specification, and the place of every pad is in the Trieste-DRTX
-Pin List. The notes apply to release 1.2. Release 1.1 differs from release
+Pin List. The notes apply to release 2.0. Release 1.1 differs from release
 1.0 only in the SRAMs' BIST_EN timing during a reset (section 6), and
 release 1.2 from release 1.1 only in the sizes of cells, which lower its
-core power (section 1).
+core power (section 1). Release 2.0 is a new layout of release 1.1's logic
+in the same die, with the same pads and pad order. Its decimator passes a
+sample three adc_clk cycles sooner, which shortens the delay from the ADC
+pins to the lanes by 30 ns and changes no format at the ports, and it draws
+less core power (section 1).
 
 1 Supplies
 ==========
@@ -26,20 +30,25 @@ per edge. Every core supply pad must be bonded, because the static drop
 analysis feeds each rail at all five of its pads.
 
 Table 1 gives the power under the power-virus stimulus at the typical corner
-before and after the power recovery of release 1.2 (sign-offs 04 and 05),
-with the 2.0 mW that the specification adds to each SRAM for accesses that
-the virus cannot reach.
+of releases 1.1, 1.2 and 2.0 (sign-offs 04, 05 and 06), with the 2.0 mW that
+the specification adds to each SRAM for accesses that the virus cannot
+reach.
 
 .. table:: Table 1. Power at virus activity, typical corner
 
-   ============================== =========== =========== ===========================================
-   Part                           Release 1.1 Release 1.2 Current, release 1.2
-   ============================== =========== =========== ===========================================
-   Core logic                     37.6 mW     35.6 mW     29.7 mA on each core rail at 1.2 V
-   SRAMs                          17.6 mW     17.6 mW     14.7 mA
-   Output and input pads          76.9 mW     76.9 mW     from the pads' Liberty, at a 5 pF board load
-   Chip                           132.1 mW    130.1 mW
-   ============================== =========== =========== ===========================================
+   ============================== =========== =========== =========== ===========================================
+   Part                           Release 1.1 Release 1.2 Release 2.0 Current, release 2.0
+   ============================== =========== =========== =========== ===========================================
+   Core logic                     37.6 mW     35.6 mW     27.6 mW     23.0 mA on each core rail at 1.2 V
+   SRAMs                          17.6 mW     17.6 mW     17.6 mW     14.7 mA
+   Output and input pads          76.9 mW     76.9 mW     76.9 mW     from the pads' Liberty, at a 5 pF board load
+   Chip                           132.1 mW    130.1 mW    122.1 mW
+   ============================== =========== =========== =========== ===========================================
+
+The core logic figure is that of the sign-off power check, which runs
+without cell delays and so counts no glitch power. An estimate for the
+decimator alone puts release 2.0's glitch power about 3.4 mW above release
+1.1's (Trieste-DRTX Design Specification, section 13.3).
 
 The analysis does not split the pads' own power between the core and I/O
 supplies. At 3.3 V it would be at most 23 mA on IOVDD.
@@ -141,8 +150,9 @@ data clock plus 100 ring_clk periods. Done and pass then show the result, and
 bits [7:4] name the engine and lane that failed. A reset of a data-path
 domain during a run voids it: request the run again. From release 1.1 such a
 reset keeps the SRAMs' rule of a quiet cycle on each side of a BIST_EN
-change, and release 1.0 broke it. At BIST activity the chip draws 94.2 mW at
-the typical corner in release 1.2 (sign-off 05), and 96.4 mW in release 1.1.
+change, and release 1.0 broke it. At BIST activity the chip draws 86.3 mW at
+the typical corner in release 2.0 (sign-off 06), 94.2 mW in release 1.2 and
+96.4 mW in release 1.1.
 
 7 Test
 ======
@@ -150,38 +160,37 @@ the typical corner in release 1.2 (sign-off 05), and 96.4 mW in release 1.1.
 test_mode and scan_en must be tied low on the application board. On a tester,
 test_mode high bypasses the reset synchronizers and routes the eight scan
 outputs to their pins, and scan_en high shifts every chain at up to 20 MHz.
-The chains, their pins and their lengths (593, 593, 593, 592, 592, 592, 998
-and 337 flip-flops) are given in the Pin List. Shifting through every chain
-is simulated on the final netlist of release 1.2, whose chains are those of
-release 1.1. The four BIST_EN trail registers that release 1.1 adds are in
-no chain. Capture patterns and fault
-coverage are not part of this delivery.
+The chains, their pins and their lengths (435, 435, 435, 435, 435, 434,
+1000 and 337 flip-flops in release 2.0) are given in the Pin List. Shifting
+through every chain is simulated on the placed netlist of release 2.0, in
+which every register, the four BIST_EN trail registers included, is in a
+chain. In releases 1.1 and 1.2 the trail registers are in no chain. Capture
+patterns and fault coverage are not part of this delivery.
 
 8 Static drop
 =============
 
-At the power-virus workload of release 1.2 the worst static drop is 4.23 mV
-(0.35%) on VDD, at clkbuf_leaf_77_clk_trunk_adc_west_25241 at (621.1,
-2324.5) µm, and 4.01 mV (0.33%) on VSS, at
-clkbuf_leaf_118_clk_trunk_adc_west_25241 at (805.4, 2321.1) µm (sign-off
-05). Static drop is linear in current, so at 1.25 times the virus power it
-is 5.29 mV and 5.02 mV against the specification's 2% (24 mV). Both peaks
-lie in the north half of the decimator along the west edge, which has no
-core supply pad, and no spot stands clearly above its surroundings. Release
-1.1 gave 4.43 mV on VDD and 4.19 mV on VSS (sign-off 04, and run ir 01 with
-the maps in its record). The Trieste-DRTX drop maps of release 1.2 are
+At the power-virus workload of release 2.0 the worst static drop is 3.49 mV
+(0.29%) on VDD, at _21444_ (sg13g2_xnor2_1) at (609.6, 2241.9) µm, and
+3.46 mV (0.29%) on VSS, at clkbuf_3_0__f__00604_ (sg13g2_buf_16) at
+(815.3, 1648.5) µm (sign-off 06). Static drop is linear in current, so at
+1.25 times the virus power it is 4.37 mV and 4.32 mV against the
+specification's 2% (24 mV). Both peaks lie in the decimator along the west
+edge, which has no core supply pad. Release 1.2 gave 4.23 mV on VDD and
+4.01 mV on VSS (sign-off 05). The Trieste-DRTX drop maps of release 2.0 are
 ``doc/drop_vdd.png`` and ``doc/drop_vss.png``.
 
-Each rail carries 44.3 mA at virus power in release 1.2, against 46.0 mA in
-release 1.1. The east pads carry about half of it and the two pads at the west end
-of the south edge most of the rest. Run ir 01 gives the current of every
-supply pad of release 1.0.
+Each rail carries 37.7 mA at virus power in release 2.0, against 44.3 mA in
+release 1.2 and 46.0 mA in release 1.1. The east pad carries about half of
+it and the two pads at the west end of the south edge most of the rest. Run
+ir 01 gives the current of every supply pad of release 1.0.
 
 At BIST activity, with one lane's four SRAMs accessed every cycle, the chip
-draws 94.2 mW and the worst drop is 5.42 mV (0.45%) on VDD, at _19306_
-(sg13g2_xor2_1), and 5.12 mV (0.43%) on VSS, 6.77 mV at 1.25 times
-(sign-off 05, ``doc/drop_bist_vdd.png`` and ``doc/drop_bist_vss.png``).
-This is above the virus figure, so BIST sets the signed-off drop.
+draws 86.3 mW and the worst drop is 4.69 mV (0.39%) on VDD, at
+clkbuf_6_3__f__00604_ (sg13g2_buf_8), and 4.55 mV (0.38%) on VSS, 5.86 mV at
+1.25 times (sign-off 06, ``doc/drop_bist_vdd.png`` and
+``doc/drop_bist_vss.png``). This is above the virus figure, so BIST sets
+the signed-off drop.
 
 9 Hand-off views
 ================
@@ -233,9 +242,11 @@ forwarded lane clock shares with the data.
 - A reset of a data-path domain during a BIST march leaves the lane's SRAM
   contents undefined until written again, which the buffers' restart makes
   harmless.
-- The four BIST_EN trail registers of release 1.1 are not scanned.
+- The four BIST_EN trail registers are scanned in release 2.0, but not in
+  releases 1.1 and 1.2.
 - Release 1.2's core logic draws 35.6 mW at virus activity, above the aim of
-  33.8 mW (Trieste-DRTX Design Specification, section 12).
+  33.8 mW (Trieste-DRTX Design Specification, section 12). Release 2.0 draws
+  27.6 mW, without glitch power.
 - The kit's extra DRC rules run apart from the main sign-off run, because
   they take hours on one core.
 - Events in the three ring_clk periods before a data-path reset may be lost

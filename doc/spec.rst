@@ -978,3 +978,35 @@ repair adds the rest of the serializer's 0 ns hold at 5 pF as delay on the
 data, from over 4 ns of setup margin (section 9). The project's clock tree
 check measures skew over every register and macro clock pin of a domain,
 the lane output registers included.
+
+13.6 Result
+-----------
+
+Release 2.0 meets its three goals and every limit of the earlier releases
+(sign-off 06). Table 21 gives its main figures against release 1.1, from
+run power 08.
+
+.. table:: Table 21. Release 2.0 against release 1.1
+
+   ================================ ================ ================
+   Figure                           Release 1.1      Release 2.0
+   ================================ ================ ================
+   Core logic power, virus          37.63 mW         27.61 mW
+   Clock network power, virus       6.47 mW          3.68 mW
+   Setup slack, slow corner         +0.880 ns        +1.175 ns
+   Hold slack, fast corner          +0.076 ns        +0.094 ns
+   Registers                        4,894            3,946
+   Synthesized cells (sign-off)     18,390           17,387
+   B_DOUT nets with a buffer        256              0
+   Worst SRAM read slack            +0.880 ns        +1.381 ns
+   Decimator slack, routed          over 5 ns        +2.491 ns
+   Clock skew, worst domain         0.275 ns         0.323 ns
+   Insertion from the PAD pin       1.94 ns          1.81 ns
+   ================================ ================ ================
+
+The saving of 10.0 mW exceeds the plan's 8.7 mW, mostly in the clock
+network. The worst setup path is now a BIST port A compare, with 0.175 ns
+over the goal, and the SRAM reads keep 1.38 ns. The sign-off figure counts
+no glitch power. By the estimate of section 13.3 the decimator of release
+2.0 draws about 3.4 mW more glitch power than release 1.1's, so the real
+saving is nearer 6.6 mW.
