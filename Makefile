@@ -590,9 +590,9 @@ early: $(PLACE_DIR)/$(TOP).def
 # All four layouts from a clean checkout. Release 1.0's layout comes
 # first, since release 1.1's ECO starts from its database, and release
 # 1.1's ECO database before release 1.2's. Release 2.0's layout is built
-# beside them. The four levels are then checked side by side, each sign-off
-# run on a quarter of the cores.
-SIGNOFF_JOBS := 4
+# beside them. The levels are then checked two at a time, because four
+# sign-off runs side by side ran out of the machine's 47 GB of memory.
+SIGNOFF_JOBS := 6
 LEVEL_MAKE   := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: signoff-release signoff-eco signoff-power signoff-drtx2
@@ -603,13 +603,12 @@ signoff:
 	$(LEVEL_MAKE) LAYOUT=release eco place; \
 	wait $$drtx2_layout
 	$(LEVEL_MAKE) LAYOUT=eco eco
-	$(LEVEL_MAKE) signoff-release & release_job=$$!; \
-	$(LEVEL_MAKE) signoff-eco & eco_job=$$!; \
 	$(LEVEL_MAKE) signoff-drtx2 & drtx2_job=$$!; \
-	power=0; $(LEVEL_MAKE) signoff-power || power=$$?; \
-	release=0; wait $$release_job || release=$$?; \
-	eco=0; wait $$eco_job || eco=$$?; \
+	release=0; $(LEVEL_MAKE) signoff-release || release=$$?; \
 	drtx2=0; wait $$drtx2_job || drtx2=$$?; \
+	$(LEVEL_MAKE) signoff-eco & eco_job=$$!; \
+	power=0; $(LEVEL_MAKE) signoff-power || power=$$?; \
+	eco=0; wait $$eco_job || eco=$$?; \
 	test $$release -eq 0 && test $$eco -eq 0 && test $$power -eq 0 && test $$drtx2 -eq 0
 
 level_build = $(if $(filter release,$(1)),$(RELEASE_BUILD),$(if $(filter drtx2,$(1)),$(DRTX2_BUILD),build/drtx_$(1)))
