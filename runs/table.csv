@@ -28,3 +28,8 @@ power_05_signoff,release 1.2 layout: full sign-off with --record (SIGNOFF OPEN; 
 signoff_05_release_1_2,all three releases from a clean clone: SIGNOFF PASS at drtx and drtx_eco; OPEN at drtx_power (core power goal); release bars fail on it,0.624,0.000,0.064,0,0,2615649,signoff_05_release_1_2.rst
 drc_03_power_full_deck,release 1.2 GDS: kit deck with extra rules (0 markers),0.624,0.000,0.064,0,0,2615649,drc_03_power_full_deck.rst
 power_06_census,release 1.1 layout: register census (decimator loads every cycle; gating worth at most 2.2 mW at virus activity),0.880,0.000,0.076,0,0,2626077,power_06_census.rst
+place_02_stage_levels,release 2.0 placement at STAGE_LEVELS 6/7/10 and capture placement steps (decimator +2.582 ns at K=10),1.130,0.000,-,-,-,-,place_02_stage_levels.rst
+power_07_glitch,decimator alone at STAGE_LEVELS 3 to 10: glitch power 1.91 to 5.28 mW (estimate),-,-,-,-,-,-,power_07_glitch.rst
+route_09_release_2_0,release 2.0 layouts A to D: release 1.1's outline; fill band around the keep-out for AFil.g2 (23.97% to 27.57%),1.175,0.000,0.094,0,0,2545882,route_09_release_2_0.rst
+power_08_release_2_0,release 2.0 layout: full sign-off with --record (SIGNOFF PASS; core logic 27.61 mW) and breakdown against release 1.1,1.175,0.000,0.094,0,0,2545882,power_08_release_2_0.rst
+drc_04_drtx2_full_deck,release 2.0 GDS: kit deck with extra rules (0 markers),1.175,0.000,0.094,0,0,2545882,drc_04_drtx2_full_deck.rst
