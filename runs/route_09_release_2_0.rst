@@ -2,9 +2,9 @@
 .. route_09_release_2_0.rst  First layouts of release 2.0
 .. ============================================================================
 
-=====================================
+======================================
 Route 09: First Layouts of Release 2.0
-=====================================
+======================================
 
 1 Runs
 ======
@@ -27,9 +27,11 @@ gives them.
                                                                         (AFil.g2)
    C       Rows cut 40 µm around the        --        --       --       Activ 25.06%
            keep-out
-   D       Rows cut 90 µm around the        see the release run         Activ 27.57%
-           keep-out
+   D       Rows cut 90 µm around the        27.61     +1.175   +0.094   SIGNOFF PASS,
+           keep-out                                                     Activ 27.57%
    ======= ================================ ========= ======== ======== ===================
+
+Layout D is the release layout (run power 08, sign-off 06).
 
 2 Outline
 =========
