@@ -18,7 +18,7 @@ to GDS with its views, reports, own checks, drop runs and sign-off run,
 release 1.1 with its reset runs, releases 1.1, 1.2 and 2.0 with their power
 breakdowns and release 2.0 with its SRAM read paths and unit slack. It ran
 beside the full-deck DRC of run drc 04 and CI's trial in a fresh clone, and
-the first pair of levels took 50 minutes from the start. The sign-off command's release bars ran on
+the whole run took 123 minutes. The sign-off command's release bars ran on
 release 2.0's configuration on the working tree's build, whose DEF is the
 same byte for byte (section 3).
 
@@ -41,8 +41,26 @@ Release 1.0 and release 2.0 passed:
    PASS  record       25 of 25 items passed, 0 s
    SIGNOFF PASS drtx2: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-Releases 1.1 and 1.2 were still being checked when this record was
-written.
+Release 1.1 passed, and release 1.2 passed every check but its core power
+goal, which the pending list holds, as in sign-off 05:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 164 s
+   PASS  frozen       7 of 7 items passed, 203 s
+   PASS  bench        17 of 17 items passed, 435 s
+   PASS  gatesim      24 of 24 items passed, 1279 s
+   PASS  lvs          24 of 24 items passed, 2078 s
+   PASS  drc          3 of 3 items passed, 2586 s
+   SIGNOFF PASS drtx_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  equiv        6 of 6 items passed, 176 s
+   PASS  frozen       6 of 6 items passed, 347 s
+   PASS  bench        17 of 17 items passed, 731 s
+   PASS  gatesim      24 of 24 items passed, 831 s
+   PASS  lvs          24 of 24 items passed, 2020 s
+   PASS  drc          3 of 3 items passed, 2647 s
+           fail core_logic_power_mw: 35.606 (at most 33.8) [open: 35.606 mW against 33.8 mW at most; clock buffers sized dow
+   SIGNOFF OPEN drtx_power (not signed off): 30 passed; open: goals; not applicable: rebuilt, levels, faults
 
 Release 2.0's own checks:
 

@@ -33,4 +33,4 @@ power_07_glitch,decimator alone at STAGE_LEVELS 3 to 10: glitch power 1.91 to 5.
 route_09_release_2_0,release 2.0 layouts A to D: release 1.1's outline; fill band around the keep-out for AFil.g2 (23.97% to 27.57%),1.175,0.000,0.094,0,0,2545882,route_09_release_2_0.rst
 power_08_release_2_0,release 2.0 layout: full sign-off with --record (SIGNOFF PASS; core logic 27.61 mW) and breakdown against release 1.1,1.175,0.000,0.094,0,0,2545882,power_08_release_2_0.rst
 drc_04_drtx2_full_deck,release 2.0 GDS: kit deck with extra rules (0 markers),1.175,0.000,0.094,0,0,2545882,drc_04_drtx2_full_deck.rst
-signoff_06_release_2_0,all four releases from a clean clone: SIGNOFF PASS at drtx and drtx2; release bars pass on drtx2; drtx_eco and drtx_power see the record,1.175,0.000,0.094,0,0,2545882,signoff_06_release_2_0.rst
+signoff_06_release_2_0,all four releases from a clean clone: SIGNOFF PASS at drtx drtx_eco and drtx2; OPEN at drtx_power (its core power goal); release bars pass on drtx2,1.175,0.000,0.094,0,0,2545882,signoff_06_release_2_0.rst
