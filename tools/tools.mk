@@ -20,6 +20,10 @@ EQUIV_EXE    := eqcheck
 TIMING_EXE   := openroad -no_splash -threads 4
 STA_EXE      := sta -no_splash -threads 4
 
+# Procedures that hold the router's own clock tree options, sourced by the
+# layout's clock scripts
+export CLOCK_TREE_HOOK := $(CURDIR)/tools/clock_tree_hook.tcl
+
 TOOL_VERSIONS = $(SYNTH_EXE) --version; $(OPENROAD_EXE) -version; \
                 $(SIM_EXE) --version; $(EQUIV_EXE) --version
 
