@@ -152,6 +152,7 @@ ORFS = DRTX_TEST_PINS_FREE=1 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 ifneq ($(filter release drtx2,$(LAYOUT)),)
 
 LAYOUT_INPUTS = $(SYNTH_NETLIST) $(SYNTH_SDC) $(filter-out flow/eco_%,$(sort $(wildcard flow/*))) tools/tools.mk \
+                tools/clock_tree_hook.tcl \
                 $(if $(filter drtx2,$(LAYOUT)),$(sort $(wildcard release2/*.mk release2/flow/*)))
 
 $(STAMPS)/layout.sha: $(SYNTH_NETLIST) FORCE

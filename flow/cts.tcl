@@ -5,6 +5,12 @@
 # Taps are buffers under dont_touch. The tree builder keeps them as nodes,
 # balances the way to their inputs and builds the levels below them.
 set block [ord::get_db_block]
+
+# The router's own clock tree options, as procedures (mark_leaf_gates)
+if {![info exists ::env(CLOCK_TREE_HOOK)]} {
+  error "CLOCK_TREE_HOOK is not set: run the flow from the project's Makefile"
+}
+source $::env(CLOCK_TREE_HOOK)
 set dbu   [$block getDbUnitsPerMicron]
 set ::clock_taps {}
 
@@ -180,7 +186,7 @@ foreach lane {0 1} {
     $iterm disconnect
     $iterm connect $forward_net
   }
-  set_cts_config -leaf_gates [list $forward]
+  mark_leaf_gates [list $forward]
 }
 
 # ============================================================================

@@ -38,9 +38,12 @@ test, and the assertion stops the run:
 .. code-block:: text
 
    24210.000 ns  ERROR  drtx_tb.dut.u_core.u_lane0.u_buffer.slot[3].u_sram.u_macro port A: BIST_EN fell by the edge at 24210.000 ns, access 0, before 1
-   [24210000] %Error: drtx_sram.sv:85: Assertion failed in drtx_tb.dut.u_core.u_lane0.u_buffer.slot[0].u_sram.a_bist_change_quiet: 'assert' failed.
    369796.817 ns  ERROR  drtx_tb.dut.u_core.u_lane1.u_buffer.slot[3].u_sram.u_macro port B: BIST_EN fell by the edge at 369796.817 ns, access 0, before 1
-   [369796817] %Error: drtx_sram.sv:89: Assertion failed in drtx_tb.dut.u_core.u_lane1.u_buffer.slot[0].u_sram.b_bist_change_quiet: 'assert' failed.
+
+Each of these lines is followed by the wrapper's failed assertion
+(``a_bist_change_quiet`` in lane 0, ``b_bist_change_quiet`` in lane 1),
+which ends the run; the simulator's lines stand in the tools folder's log
+excerpts, under run eco 01.
 
 On the patched copy both pass:
 

@@ -103,12 +103,10 @@ macros use little Metal5 today (below 1% of the track length over each
 SRAM in the final DEF, by an estimate that clips the routed Metal5
 segments to the macro outlines), and global routing ended with 5.09% of
 Metal5 used and no overflow. The tightest area, at 88%, is in the channel
-between the two quads near the east end, outside the macros.
-
-.. code-block:: text
-
-   Metal5         1831222         93267            5.09%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (2174.4, 1368.0) (2203.2, 1396.8) um: 88% of what detailed routing can fill
+between the two quads near the east end, outside the macros, at
+(2174.4, 1368.0) to (2203.2, 1396.8) µm. The global router's lines for
+Metal5 and the tightest area stand in the tools folder's log excerpts,
+under run ir 01.
 
 5 Rail currents
 ===============

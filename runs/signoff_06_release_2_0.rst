@@ -78,7 +78,7 @@ Release 2.0's own checks:
    TopMetal2 spacing check passed
    directed runs: 8 passed, 0 failed
    register file mutants: 4 tried, 0 failures
-   [eqcheck] Verdict: EQUIVALENT (exit 0) (mutant proof, element_last)
+   mutant proof element_last: equivalent (exit 0)
    Pin list written to doc/pins.rst: 59 signal and 18 supply pads, 8 scan chains
    drop maps passed with 0 misses
    all       0/256      49.4      50.1     0.011     0.011     0.001     0.000     1.381
@@ -87,6 +87,9 @@ Every generated document of the clone (Pin List, Timing Excerpts, drop maps,
 picture) equals the committed one. Releases 1.0, 1.1 and 1.2 rebuilt their
 final DEFs byte for byte equal to those of sign-off 05, and release 2.0's
 equals that of the working tree on which run drc 04 ran.
+
+The mutant proof's line above is a summary: the equivalence tool's own
+verdict line stands in the tools folder's log excerpts, under sign-off 06.
 
 3 Release bars
 ==============

@@ -7,6 +7,12 @@
 # branches against the rest.
 set block [ord::get_db_block]
 
+# The router's own clock tree options, as procedures (mark_leaf_gates)
+if {![info exists ::env(CLOCK_TREE_HOOK)]} {
+  error "CLOCK_TREE_HOOK is not set: run the flow from the project's Makefile"
+}
+source $::env(CLOCK_TREE_HOOK)
+
 proc pin_center {pins} {
   set x 0.0
   set y 0.0
@@ -95,7 +101,7 @@ foreach lane {0 1} {
     $iterm disconnect
     $iterm connect $forward_net
   }
-  set_cts_config -leaf_gates [list $forward]
+  mark_leaf_gates [list $forward]
 }
 
 set_dont_touch $::clock_taps
