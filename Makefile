@@ -8,6 +8,7 @@ SHELL       := bash
 .SUFFIXES:
 
 include tools/tools.mk
+include tools/glitch.mk
 
 .DEFAULT_GOAL := final
 
@@ -683,6 +684,23 @@ glitch-estimate:
 	SYNTH="$(call synth_block_param,drtx_decimator,TAPS=79)" \
 	SIM_ZERO="$(call sim_gates,glitch_decimator_tb)" SIM_TIMED="$(call sim_timed,glitch_decimator_tb)" \
 	STA="$(STA_EXE)" scripts/glitch_estimate.sh build/glitch $(ECO_BUILD)
+
+# Glitch power of the routed chip (run power 09): the virus test on the
+# final netlist without delays and with the typical-corner SDF of the
+# sign-off extraction, each priced at the typical corner. The parasitics are
+# those of the level's last sign-off run.
+GLITCH_DIR     := $(BUILD)/glitch_chip
+GLITCH_SPEF    := build/signoff/$(SIGNOFF_NAME)/parasitics/typ_1p20V_25C.spef
+GLITCH_SOURCES  = $(filter %drtx_coef_pkg.sv,$(RTL_FILES)) $(BENCH_FILES) $(SOURCE_DIR)/tb/drtx_sram_model.sv
+
+.PHONY: glitch-chip
+glitch-chip: $(FINAL_DIR)/$(TOP).gds $(SOURCES_READY)
+	@test -s $(GLITCH_SPEF) || { echo "Error: $(GLITCH_SPEF) is missing: sign off the level first"; exit 1; }
+	SIM_ZERO="$(call sim_chip_zero,$(BENCH_TOP) glitch_chip_probe)" \
+	SIM_TIMED="$(call sim_chip_timed,$(BENCH_TOP) glitch_chip_probe,RM_IHPSG13_2P_1024x32_c2_bm_bist)" \
+	TIMER="$(TIMING_EXE)" SIM_LOG_SUMMARY=$(SIM_LOG_SUMMARY) GLITCH_SOURCES="$(GLITCH_SOURCES)" \
+	$(if $(wildcard build/signoff/$(SIGNOFF_NAME)/report.json),GLITCH_SIGNOFF_REPORT=build/signoff/$(SIGNOFF_NAME)/report.json) \
+	  scripts/glitch_chip.sh $(GLITCH_DIR) $(FINAL_DIR)/$(TOP).def $(GLITCH_SPEF)
 
 # Where the SRAM read data meets its capture registers
 .PHONY: sram-read-paths

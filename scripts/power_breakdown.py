@@ -208,7 +208,8 @@ def clock_pin_energy(library, masters):
 
 def read_activity(path):
     activity = {}
-    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}')
+    # The sign-off command's activity file, or that of glitch_chip_power.tcl
+    pattern = re.compile(r'^set "(?:::so::activity|pin_activity)\((.*)\)" \{(\S+) (\S+)\}')
     with open(path) as handle:
         for line in handle:
             match = pattern.match(line)
