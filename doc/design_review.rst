@@ -12,8 +12,9 @@ cases R1 to R4, and finding T1 came from a directed run. The release 1.1 ECO
 that fixes T1 was worked through in the same way, which added E1 and E2,
 and the review of release 1.1 added P1 to P3, with P4 from the power
 recovery plan of release 1.2. The review of release 1.2 added P5 and P6,
-the review of the plan for release 2.0 added D1 to D4, and a review of its
-Design Specification section added the G findings.
+the review of the plan for release 2.0 added D1 to D4, a review of its
+Design Specification section added the G findings, and a reading of the
+release 2.0 hand-off added Q1 to Q3.
 Table 1 lists every finding with the failing case, its
 severity, the change made and the test or run that covers it. A test named
 ``+test=NAME`` is a run of the top-level testbench. Sign-off items are named
@@ -238,6 +239,21 @@ as the sign-off command reports them.
      - note
      - The band is the tolerance of the floorplan check, which the requirements' 52% starting utilization sets as the plan. D4 gives the reason for the lower figure
      - The floorplan check on release 2.0
+   * - Q1
+     - The clock scripts of both implementations called an option of the router's own that OpenROAD's clock tree configuration does not have, and run records quoted the equivalence tool's verdict, the router's global route message and the simulator's assertion lines. The requirements keep every command, option and message of the four tools in the tools folder, and the layout scripts to OpenROAD's commands and variables
+     - medium
+     - The option stands in a hook of the tools folder, as a procedure that the clock scripts source through a make variable of its make include; the quoted lines moved to the tools folder's log excerpts, which the records cite. A search of the repository outside the tools folder for the router's own commands and variables (from its guide), for every option that the layout and timing scripts give an OpenROAD command (against OpenROAD's own help) and for the four tools' names, message codes and typical options found nothing else of the four tools. One option, ``report_checks -corner`` in the unit slack script, is missing from OpenROAD's help, but OpenROAD's own report_checks takes it, so it stays. Release 2.0.1 changes no layout
+     - Sign-off 07: the final DEFs of releases 1.0, 1.1, 1.2 and 2.0 equal sign-off 06's byte for byte
+   * - Q2
+     - The comment above release 1.2's row in the pending list still named clock gating as the logic change that would reach 33.8 mW
+     - low
+     - The comment now gives the register census (the decimator's registers load on every cycle) and release 2.0's register cut, which met the aim. The row stays, as release 1.2 stays as released
+     - Sign-off 07 (``drtx_power`` OPEN on that row alone)
+   * - Q3
+     - Core power without glitch power was the only power figure of the current release; its glitch share was an estimate of the decimator alone, unplaced
+     - medium
+     - ``make glitch-chip`` runs the virus test on the routed netlist without delays and with the typical-corner SDF of the sign-off extraction, and prices both counts at the typical corner. Release 2.0 draws 32.84 mW of core logic power with glitches (5.27 mW of glitch power, 3.97 mW of it in the decimator), release 1.1 41.24 mW (3.65 mW). The goal stays measured as sign-off measures it
+     - Run power 09 (the run without delays reproduces sign-off's core logic power within 0.11%)
 
 Three mutants of the sign-off draw survive. One of the register file
 (read_now stuck at 1 in the DISCARDS1 latch condition) shows only once a

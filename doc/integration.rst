@@ -11,7 +11,8 @@ ring, seal ring and fill. This document gives what the board, the optical
 module, the receiver and the test floor must provide, and what is delivered
 with the chip. Pin functions, formats and registers are in the Trieste-DRTX
 Interface Specification, and the place of every pad is in the Trieste-DRTX
-Pin List. The notes apply to release 2.0. Release 1.1 differs from release
+Pin List. The notes apply to release 2.0 and to release 2.0.1, which has
+the same layout and corrects only scripts and documents. Release 1.1 differs from release
 1.0 only in the SRAMs' BIST_EN timing during a reset (section 6), and
 release 1.2 from release 1.1 only in the sizes of cells, which lower its
 core power (section 1). Release 2.0 is a new layout of release 1.1's logic
@@ -46,9 +47,11 @@ reach.
    ============================== =========== =========== =========== ===========================================
 
 The core logic figure is that of the sign-off power check, which runs
-without cell delays and so counts no glitch power. An estimate for the
-decimator alone puts release 2.0's glitch power about 3.4 mW above release
-1.1's (Trieste-DRTX Design Specification, section 13.3).
+without cell delays and so counts no glitch power. Measured on the routed
+chip with typical-corner delays, glitches add 5.3 mW to release 2.0's core
+logic, which then draws 32.8 mW (27.4 mA on each core rail), and 3.6 mW to
+release 1.1's, which draws 41.2 mW (Trieste-DRTX Design Specification,
+section 13.7). Supply design should take the figure with glitches.
 
 The analysis does not split the pads' own power between the core and I/O
 supplies. At 3.3 V it would be at most 23 mA on IOVDD.
@@ -246,7 +249,11 @@ forwarded lane clock shares with the data.
   releases 1.1 and 1.2.
 - Release 1.2's core logic draws 35.6 mW at virus activity, above the aim of
   33.8 mW (Trieste-DRTX Design Specification, section 12). Release 2.0 draws
-  27.6 mW, without glitch power.
+  27.6 mW without glitch power, and 32.8 mW with it, measured at the typical
+  corner only.
+- The signed-off power figures count no glitch power; the glitch figures of
+  section 1 come from one simulated window at the typical corner, with the
+  simulator's inertial delays, and are not signed off.
 - The kit's extra DRC rules run apart from the main sign-off run, because
   they take hours on one core.
 - Events in the three ring_clk periods before a data-path reset may be lost

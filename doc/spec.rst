@@ -858,7 +858,9 @@ layout, and its risk. Savings are against release 1.1 at virus activity.
 The levers taken sum to about 8.7 mW, which would bring core logic power
 to about 28.9 mW, 4.9 mW under the goal. The sign-off power check counts no
 glitch power, and the deeper tree adds about 3.4 mW of it (section 13.3),
-which is still 1.5 mW inside the goal if it were counted.
+which is still 1.5 mW inside the goal if it were counted. Measured on the
+routed chip, glitches take release 2.0's core logic power to 32.84 mW, 0.96
+mW inside the goal (section 13.7).
 
 13.3 Decimator
 --------------
@@ -920,7 +922,9 @@ unplaced estimate, so K = 10 is kept as the slack rule gives it. The
 sign-off figure of release 2.0 leaves out about 5.3 mW of glitch power in
 the decimator, where release 1.1's left out 1.9 mW, so on this estimate the
 power that the goal measures overstates release 2.0's real saving by
-about 3.4 mW. Glitches elsewhere on the chip were not estimated.
+about 3.4 mW. Glitches elsewhere on the chip were not estimated. Section
+13.7 gives the measurement on the routed chips, which found a growth of
+1.6 mW.
 
 13.4 Floorplan and placement
 ----------------------------
@@ -1009,4 +1013,39 @@ network. The worst setup path is now a BIST port A compare, with 0.175 ns
 over the goal, and the SRAM reads keep 1.38 ns. The sign-off figure counts
 no glitch power. By the estimate of section 13.3 the decimator of release
 2.0 draws about 3.4 mW more glitch power than release 1.1's, so the real
-saving is nearer 6.6 mW.
+saving would be nearer 6.6 mW. The measurement of section 13.7 puts it at
+8.4 mW.
+
+13.7 Glitch power of the routed chip
+------------------------------------
+
+Release 2.0.1 measures the glitch power that the sign-off figure leaves out
+on the whole routed chip (run power 09, ``make glitch-chip``). The chip
+testbench's virus test runs on the final netlist twice, without delays and
+with the typical-corner SDF of the sign-off extraction, over the bench's
+virus window of 2,560 cycles. Both runs count every net, and one power
+session at the typical corner prices both counts. The run without delays
+gives the sign-off core logic power within 0.11%, and the difference of the
+two is the glitch power. Table 22 gives the result for releases 1.1 and 2.0.
+
+.. table:: Table 22. Core logic power with and without glitches, virus activity (mW)
+
+   ================================ ================ ================
+   Figure                           Release 1.1      Release 2.0
+   ================================ ================ ================
+   Sign-off figure                  37.63            27.61
+   Without delays                   37.60            27.58
+   With typical-corner delays       41.24            32.84
+   Glitch power                     3.65             5.27
+   Of it in the decimator           2.37             3.97
+   Of it in the other units         1.28             1.29
+   ================================ ================ ================
+
+The decimator's glitch power grows by 1.6 mW from release 1.1 to 2.0, half
+the 3.4 mW that the unplaced estimate of section 13.3 gave, and the other
+units' glitches do not change. With glitches counted, release 2.0 saves 8.4
+mW against release 1.1 and draws 32.84 mW, 0.96 mW under the 33.8 mW goal.
+The goal itself stays measured as the sign-off command measures it. The
+measurement holds for the typical corner and the simulator's inertial
+delays, which drop pulses shorter than a cell's delay (run power 09,
+section 7).
