@@ -252,7 +252,7 @@ as the sign-off command reports them.
    * - Q3
      - Core power without glitch power was the only power figure of the current release; its glitch share was an estimate of the decimator alone, unplaced
      - medium
-     - ``make glitch-chip`` runs the virus test on the routed netlist without delays and with the typical-corner SDF of the sign-off extraction, and prices both counts at the typical corner. Release 2.0 draws 32.84 mW of core logic power with glitches (5.27 mW of glitch power, 3.97 mW of it in the decimator), release 1.1 41.24 mW (3.65 mW). The goal stays measured as sign-off measures it
+     - ``make glitch-chip`` runs the virus test on the routed netlist without delays and with the typical-corner SDF of the sign-off extraction, and prices each count at the typical corner. Release 2.0 draws 32.84 mW of core logic power with glitches (5.27 mW of glitch power, 3.97 mW of it in the decimator), release 1.1 41.24 mW (3.65 mW). The goal stays measured as sign-off measures it
      - Run power 09 (the run without delays reproduces sign-off's core logic power within 0.11%)
 
 Three mutants of the sign-off draw survive. One of the register file

@@ -1023,8 +1023,8 @@ Release 2.0.1 measures the glitch power that the sign-off figure leaves out
 on the whole routed chip (run power 09, ``make glitch-chip``). The chip
 testbench's virus test runs on the final netlist twice, without delays and
 with the typical-corner SDF of the sign-off extraction, over the bench's
-virus window of 2,560 cycles. Both runs count every net, and one power
-session at the typical corner prices both counts. The run without delays
+virus window of 2,560 cycles. Both runs count every net, and power sessions
+with the same inputs at the typical corner price each count. The run without delays
 gives the sign-off core logic power within 0.11%, and the difference of the
 two is the glitch power. Table 22 gives the result for releases 1.1 and 2.0.
 

@@ -16,11 +16,12 @@ routed chip, for release 2.0 and, for the comparison, release 1.1.
 
 ``make LAYOUT=drtx2 glitch-chip`` and ``make LAYOUT=eco glitch-chip`` run
 ``scripts/glitch_chip.sh`` on the level's final DEF and the typical-corner
-SPEF of its last sign-off run. The figures below come from the final DEFs
-and sign-off parasitics of sign-off 06 (release 2.0 at commit f3f5dfb,
-release 1.1 as rebuilt there), with the scripts of commit 24c2a1f; the
-final DEFs of sign-off 07 are byte-equal to those (section 6). Each level
-took 6 min 40 s on four threads.
+SPEF of its last sign-off run. Both ran side by side in the clone of
+sign-off 07, after that sign-off, at commit 6f07aac: release 2.0.1's layout
+(equal to release 2.0's) and release 1.1's, each with the parasitics of its
+sign-off 07 run. Each took about 7 minutes on four threads. The same
+commands on sign-off 06's layouts and parasitics, during development, gave
+the same figures to the last digit.
 
 The steps:
 
@@ -41,9 +42,9 @@ The steps:
    at the end of the previous step, so the delta-cycle steps of the run
    without delays make no transition. A loaded net that is missing from the
    dump, or unknown in the window, fails the count.
-4. ``scripts/glitch_chip_power.tcl`` prices both counts in one power
-   session at the typical corner (OpenROAD's power engine, the sign-off
-   power check's), every pin at its net's transitions and duty, and fails
+4. ``scripts/glitch_chip_power.tcl`` prices each count in a power session
+   of its own with the same inputs at the typical corner (OpenROAD's power
+   engine, the sign-off power check's), every pin at its net's transitions and duty, and fails
    if a pin is left at another activity. ``scripts/power_breakdown.py``
    splits the core logic power by class and unit, as in runs power 01 and
    08.

@@ -34,3 +34,5 @@ route_09_release_2_0,release 2.0 layouts A to D: release 1.1's outline; fill ban
 power_08_release_2_0,release 2.0 layout: full sign-off with --record (SIGNOFF PASS; core logic 27.61 mW) and breakdown against release 1.1,1.175,0.000,0.094,0,0,2545882,power_08_release_2_0.rst
 drc_04_drtx2_full_deck,release 2.0 GDS: kit deck with extra rules (0 markers),1.175,0.000,0.094,0,0,2545882,drc_04_drtx2_full_deck.rst
 signoff_06_release_2_0,all four releases from a clean clone: SIGNOFF PASS at drtx drtx_eco and drtx2; OPEN at drtx_power (its core power goal); release bars pass on drtx2,1.175,0.000,0.094,0,0,2545882,signoff_06_release_2_0.rst
+power_09_glitch_chip,routed releases 1.1 and 2.0: virus test without delays and with typical-corner SDF; core logic with glitches 41.24 and 32.84 mW (glitch 3.65 and 5.27 mW),1.175,0.000,0.094,0,0,2545882,power_09_glitch_chip.rst
+signoff_07_release_2_0_1,all four releases from a clean clone of release 2.0.1: SIGNOFF PASS at drtx drtx_eco and drtx2; OPEN at drtx_power (its core power goal); DEFs byte-equal to sign-off 06,1.175,0.000,0.094,0,0,2545882,signoff_07_release_2_0_1.rst

@@ -7,8 +7,8 @@
 #
 # The chip testbench runs the virus test on the routed netlist twice: without
 # delays, and with the typical-corner SDF of the sign-off extraction. Both
-# runs count every net over the bench's virus window, and one power session
-# prices each count at the typical corner. The difference of the core logic
+# runs count every net over the bench's virus window, and a power session
+# with the same inputs prices each count at the typical corner. The difference of the core logic
 # power of the two is the glitch power.
 
 set -euo pipefail

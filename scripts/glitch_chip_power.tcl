@@ -2,7 +2,7 @@
 # glitch_chip_power.tcl  Cell power of the chip at simulated net activity
 # ============================================================================
 
-# The same session for both runs of power 09: the final layout, the sign-off
+# The same session inputs for both runs of power 09: the final layout, the sign-off
 # extraction's typical parasitics and typical Liberty, and the port drive
 # and load of the functional mode's SDC. Every pin takes the counted
 # transitions and duty of its net.
