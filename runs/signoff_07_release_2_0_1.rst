@@ -131,4 +131,5 @@ too.
 ====
 
 ``.ci/run`` in a fresh clone of commit 6f07aac with an empty HOME passed 17
-of 17 steps in 11 min 20 s, beside this sign-off run.
+of 17 steps in 11 min 20 s, beside this sign-off run, and again in a fresh
+clone of commit 037be39, which adds this record, in 10 min 15 s.
