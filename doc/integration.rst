@@ -73,8 +73,9 @@ Table 2 gives the clock sources that the board must provide.
    adc_clk    The ADC's forwarded clock         100 MHz ±500 ppm, data valid 4.0 ns after
                                                 the rising edge at the pin, hold 0 ns
    line_clk   The serializer's reference        100 MHz ±500 ppm
-   ring_clk   The board controller              25 MHz at most, running while ring_sel is
-                                                low
+   ring_clk   The board controller              25 MHz at most. It may stop only as the
+                                                Interface Specification, section 7.1,
+                                                allows
    ========== ================================= ===========================================
 
 The ±500 ppm tolerance is what the 1.0 ms gap between protection-switch holds

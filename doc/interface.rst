@@ -90,8 +90,9 @@ Table 2 gives what a reset of one domain alone does.
    adc_rst_n    Capture, decimator, compressor and packer clear. The group sequence number and the discard
                 counters return to 0. Both lane buffers are emptied on both sides, and a frame in progress is cut
                 off within eight line_clk cycles and followed by IDLE words. The ring sends every configuration
-                register to the ADC domain again once it leaves reset. Sequence numbers restart at 0 with the
-                first group after the reset, and the first group stored carries the discontinuity flag.
+                register to the ADC domain again once it leaves reset. Group 0 is stored only if the transfer of
+                LANE_EN has landed by its boundary (section 5.3). Sequence numbers restart at 0 with the first
+                group after the reset, and the first group stored carries the discontinuity flag.
    line_rst_n   Frame builders, read pointers and frame counters clear, and both lanes send IDLE words. Both lane
                 buffers are emptied on both sides. The packer writes nothing until the first group boundary after
                 both sides are out of reset, and that group carries the discontinuity flag. The group sequence
@@ -205,7 +206,11 @@ its buffer has room for all 66 words, counted from the committed read pointer
 as known to the write side. Otherwise the group is discarded: the lane's
 DISCARDS counter increments, the overflow flag is set and the next stored
 group carries the discontinuity flag. This holds for a hold of any length.
-A lane enable or disable takes effect at a group boundary. A disabled lane stores nothing and counts no discards.
+
+A lane enable or disable acts for group n if the ADC domain holds it at the
+11th rising edge of adc_clk after the one that samples word 256n + 15
+(release 1.0: the 14th). A disabled lane stores nothing and counts no
+discards.
 
 6 Line words and frames
 =======================
@@ -266,11 +271,14 @@ group no longer counts. A lane starts a frame when all of the following hold:
   words if it is disabled, so a disabled lane sends the whole groups that it
   still holds.
 
-The set point lies from 66 to 88 words (section 8), so a frame never starts
+The set point lies from 66 to 88 words (section 7.3), so a frame never starts
 before its whole group is in the buffer. The decision takes one line_clk
 cycle, from the synchronized write pointer through the fill subtraction and
-the set-point compare into one register. IDLE words are sent whenever no frame
-is in progress.
+the set-point compare into one register. A frame's SYNC word leaves at most
+28 adc_clk cycles plus 7 line_clk cycles after the sampling of the last ADC
+word of the last block that its fill needs (release 1.0: 31 adc_clk cycles),
+unless a hold, the 221-word spacing, a transfer or a reset delays it. IDLE
+words are sent whenever no frame is in progress.
 
 6.4 Commit, hold and resend
 ---------------------------
@@ -278,19 +286,23 @@ is in progress.
 A frame is committed, and its group released from the buffer, four line_clk
 cycles after its last word, if the synchronized hold has stayed low from the
 frame's SYNC word to that point. The four cycles cover the hold synchronizer,
-so a hold that is high at the pin at any edge up to the one that launches the
-frame's last word prevents the commit. A hold that rises within two edges after
-that may also prevent it, and the frame is then sent twice. Otherwise the
-frame is sent again, whole, with its repeat flag set, as the next frame. The
-receiver drops a second copy by its sequence number.
+so a hold that is high at the pin at any edge from the one before the frame's
+SYNC word up to the one that launches its last word prevents the commit. A
+hold at an earlier edge delays the frame's start instead. A hold that rises
+within two edges after the one that launches the last word may also prevent
+the commit, and the frame is then sent twice. Otherwise the frame is sent
+again, whole, with its repeat flag set, as the next frame. The receiver drops
+a second copy by its sequence number.
 
 lane0_hold and lane1_hold are asynchronous and may rise at any time. When a
 lane's hold is high at a rising edge of line_clk, the lane sends IDLE words
 from at most four edges later until the hold has been low again. A frame in
 progress is abandoned and the receiver sees it cut short without a valid
-check. After an abandoned frame the lane sends IDLE for at least 221 words from
-that frame's SYNC word, even if the hold is released earlier, so a receiver
-that counts 217 words from the SYNC never takes the resent SYNC as payload.
+check. A hold that is high at a single edge abandons a frame in progress as a
+longer one does. After an abandoned frame the lane sends IDLE for at least 221
+words from that frame's SYNC word, even if the hold is released earlier, so a
+receiver that counts 217 words from the SYNC never takes the resent SYNC as
+payload.
 
 When the hold is released, the next frame's SYNC word is launched at most six
 edges after the first edge at which the hold is low, or 221 words after the
@@ -320,7 +332,10 @@ register. A host therefore sees response bit 31 before the first edge and bit
 At the first rising edge at which ring_sel is low after an edge at which it was
 high, the segment holds a command, which executes. By the second such edge the
 segment holds the response. ring_sel must stay low for at least four rising
-edges of ring_clk between accesses, and ring_clk must run during that time.
+edges of ring_clk between accesses.
+
+ring_clk may stop only while ring_sel is high, because the transfers, the
+snapshots and the BIST sequencer run on it.
 
 7.2 Command and response
 ------------------------
@@ -356,8 +371,8 @@ unmapped addresses are ignored, and unmapped addresses read 0.
    ======= ============ ==== ======== ===============================================================================
    0x00    ID           RO   0xD7C1   Chip identity
    0x01    LANE_EN      RW   0x0000   [0] lane 0 enable, [1] lane 1 enable
-   0x02    SETPOINT0    RW   0x0042   [6:0] lane 0 set point in words. A write stores the 16-bit value clamped to
-                                      66..88.
+   0x02    SETPOINT0    RW   0x0042   [6:0] lane 0 set point in words. A write stores the 16-bit value, taken as
+                                      unsigned, clamped to 66..88 (0x8000 stores 88).
    0x03    SETPOINT1    RW   0x0042   [6:0] lane 1 set point, clamped alike
    0x04    BIST_CTRL    WO   --       Writing 1 to bit 0 requests a BIST run. Reads 0.
    0x05    BIST_STATUS  RO   0x0000   [0] busy, [1] done, [2] pass, [3] refused, [4] fail engine A lane 0,
@@ -381,9 +396,20 @@ unmapped addresses are ignored, and unmapped addresses read 0.
 A flag is set by an event in the data path: a discarded group (overflow), a
 rise of the synchronized hold (hold), or the lane buffer emptied by a reset of
 either side or by BIST (buffer reset). A hold that stays high after a FLAGS
-read does not set the hold flag again. The ring reset flag is set by ring_rst_n. FRAMES counts
-committed frames since the line domain's reset, and DISCARDS counts discarded
-groups since the ADC domain's reset. Both are 32 bits and wrap.
+read does not set the hold flag again, but a hold that is high when the line
+domain leaves reset sets it again. A run sets the buffer-reset flags once, at
+its start. The ring reset flag is set by ring_rst_n. Flag events in the 16
+ring_clk periods before a ring reset, or during it, may be lost.
+
+FRAMES counts committed frames since the line domain's reset, and DISCARDS
+counts discarded groups since the ADC domain's reset. Both are 32 bits and
+wrap.
+
+STATUS bit [0] (ADC domain) and bit [1] (line domain) are 0 while that domain
+is in reset, and from any write to LANE_EN, SETPOINT0 or SETPOINT1, changed or
+not, until that domain holds the register file's configuration. Bits [2] and
+[3] are set within three ring_clk periods after the domain's reset pin falls,
+and clear within three ring_clk periods after the domain leaves reset.
 
 7.4 Transfers between the ring and the data path
 ------------------------------------------------
@@ -391,9 +417,8 @@ groups since the ADC domain's reset. Both are 32 bits and wrap.
 LANE_EN, SETPOINT0 and SETPOINT1 reach the ADC and line domains through
 holding registers and a handshake. A new value is held in the destination
 within 12 ring_clk periods after the command executes, or within 24 if an
-earlier transfer was in flight. A lane enable then acts at the next group
-boundary. STATUS bits [0] and [1] are 1 while the destination holds the value
-that the register file holds.
+earlier transfer was in flight. STATUS shows the state of each transfer
+(section 7.3), and section 5.3 gives the group at which a lane enable acts.
 
 Counters and flags reach the ring as snapshots. A read returns counter values
 at most 16 ring_clk periods old, and an event is reflected in FLAGS within 16
@@ -403,11 +428,12 @@ ring_clk periods.
 ======
 
 A write of 1 to BIST_CTRL bit 0 requests a run. The request is accepted only
-while both bits of LANE_EN are 0, both data-path domains hold that value, and
-no run is in progress. Otherwise it is refused: BIST_STATUS bit [3] is set and
-nothing else changes. An accepted request clears bits [1] to [7] and sets busy.
+while both bits of LANE_EN are 0, STATUS bits [0] and [1] are 1, and no run is
+in progress. Otherwise it is refused: BIST_STATUS bit [3] is set and nothing
+else changes. An accepted request clears bits [1] to [7] and sets busy.
 
-A run empties both lane buffers and holds them empty on both sides. Engine A
+A run empties both lane buffers and holds them empty on both sides. A frame
+in progress when a run starts is cut off and followed by IDLE words. Engine A
 then runs March C- through port A of lane 0's four SRAMs on adc_clk, then of
 lane 1's. Engine B then does the same through port B on line_clk. The engines
 never run together. Each step of the march writes or reads all four SRAMs of
@@ -477,9 +503,10 @@ resource.
    Command with a wrong check                        Ignored; response bit 31 set.
    Reset of a data-path domain during a BIST run     The engine of that domain stops at once. Its memory
                                                      enables fall with the reset, and BIST_EN falls at the
-                                                     next rising edge of the domain's clock (section 8). The
-                                                     run's pass and fail bits are not valid, and the run must
-                                                     be requested again. The SRAMs under test are left with
+                                                     next rising edge of the domain's clock (section 8). Busy
+                                                     clears and done sets, as at the end of a run. The run's
+                                                     pass and fail bits are not valid, and the run must be
+                                                     requested again. The SRAMs under test are left with
                                                      undefined contents, which no later read uses before a
                                                      write.
    Hold that rises as a frame ends                   The frame is sent again unless the hold was seen after the

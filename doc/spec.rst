@@ -77,9 +77,10 @@ A frame carries one group in 217 words (1 SYNC, 4 header, 208 payload and
 4 check words). The frame builder waits four cycles after the last word before
 it commits the frame, to see a hold that rose at the pin during the frame's
 last words, so a frame occupies 221 line cycles. A group arrives every 256
-cycles, so 35 of 256 line words (13.7%) are IDLE at nominal clocks. The lane
-keeps up as long as the line clock is no more than 13.6% slower than the ADC
-clock, far beyond any crystal tolerance.
+cycles, and the lane sends IDLE whenever no frame is in progress, the four
+commit-wait cycles included, so 39 of 256 line words (15.2%) are IDLE at
+nominal clocks. The lane keeps up as long as the line clock is no more than
+13.6% slower than the ADC clock, far beyond any crystal tolerance.
 
 3.3 Buffer capacity
 -------------------
@@ -477,8 +478,8 @@ additions.
                                                                      other traffic, with no torn pair
    ================================================ ================ ==============================================
 
-At set point 88 a frame starts at a fixed group phase (366 ADC cycles after
-its group's first word on lane 0, 382 on lane 1), so each frame word is one
+At set point 88 a frame starts at a fixed group phase (363 ADC cycles after
+its group's first word on lane 0, 379 on lane 1), so each frame word is one
 group phase, and a hold point is named by the frame word at which the hold is
 first seen. A hold abandons the frame in flight, and the write side gets no
 room back until the resent frame commits, so the risk grows with the time
