@@ -623,7 +623,7 @@ signoff-release signoff-eco signoff-power signoff-drtx2: signoff-%:
 
 signoff-level: final views reports scan-sim xcheck check-clock-tree check-tm2 directed mutant-proof pins drop-maps bist-power picture \
                $(if $(filter eco,$(LAYOUT)),eco-reset-runs) $(if $(filter eco power drtx2,$(LAYOUT)),power-breakdown) \
-               $(if $(filter drtx2,$(LAYOUT)),sram-read-paths final-slack)
+               $(if $(filter drtx2,$(LAYOUT)),sram-read-paths final-slack reset-handshake-runs)
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
 
 # The kit's extra rules take hours on one core, so they run apart from
@@ -803,6 +803,35 @@ eco-reset-runs: $(ECO_SRC)/applied.txt
 	    echo "$$name $$side: $$(grep -m1 'BIST_EN fell\|Assertion failed\|BENCH PASS' $$log)"; \
 	  done; \
 	done | tee $(ECO_RUN_DIR)/summary.txt
+
+# ============================================================================
+# Resets during BIST, release 2.0.1 against 2.1
+# ============================================================================
+
+# Release 2.0.1's RTL with release 2.1's testbench must fail every run of
+# the list, and release 2.1's sources must pass it.
+HANDSHAKE_RUN_DIR := $(DRTX2_BUILD)/handshake_runs
+HANDSHAKE_LOGIC   := release2/patches/02_reset_handshakes.patch
+HANDSHAKE_FILES    = $(SIM_MODELS_KIT) $(1)/tb/drtx_sram_model.sv \
+                     $(addprefix $(1)/,$(patsubst $(DRTX2_SRC)/%,%,$(RTL_FILES) $(BENCH_FILES)))
+
+.PHONY: reset-handshake-runs
+reset-handshake-runs: $(DRTX2_SRC)/applied.txt
+	@test "$(LAYOUT)" = drtx2 || { echo "reset-handshake-runs needs LAYOUT=drtx2"; exit 1; }
+	rm -rf $(HANDSHAKE_RUN_DIR)
+	mkdir -p $(HANDSHAKE_RUN_DIR)/released
+	cp -r rtl tb $(HANDSHAKE_RUN_DIR)/released/
+	for patch in $(filter-out $(HANDSHAKE_LOGIC),$(DRTX2_PATCHES)); do \
+	  patch -s -d $(HANDSHAKE_RUN_DIR)/released -p1 < $$patch; \
+	done
+	for copy in released:$(HANDSHAKE_RUN_DIR)/released mended:$(DRTX2_SRC); do \
+	  name=$${copy%%:*}; source=$${copy#*:}; \
+	  $(call sim_verilate,drtx_tb,$(HANDSHAKE_RUN_DIR)/$$name/obj,1ns/1ps) \
+	    $(call HANDSHAKE_FILES,$$source) > $(HANDSHAKE_RUN_DIR)/$$name.build.log 2>&1 \
+	    || { tail -n 20 $(HANDSHAKE_RUN_DIR)/$$name.build.log; exit 1; }; \
+	done
+	scripts/reset_handshake_runs.sh $(HANDSHAKE_RUN_DIR)/released/obj/drtx_tb \
+	  $(HANDSHAKE_RUN_DIR)/mended/obj/drtx_tb $(HANDSHAKE_RUN_DIR)/runs
 
 # ============================================================================
 # Models and CI

@@ -104,7 +104,11 @@ close $handle
 # Tops
 # ============================================================================
 
-proc write_top {path top engine port} {
+# An engine whose handshake has a reset of its own (ring_rst_n) takes it
+# from rst_n, so the proof starts from the state after both resets.
+set ring_reset [expr {[string first "ring_rst_n" $source] >= 0}]
+
+proc write_top {path top engine port ring_reset} {
   set handle [open $path w]
   puts $handle "module $top (
   input  logic         clk,
@@ -125,8 +129,11 @@ proc write_top {path top engine port} {
   output logic \[31:0\]  bist_din,
   input  logic \[255:0\] bist_rdata
 );
-
-  $engine #(
+"
+  if {$ring_reset} {
+    puts $handle "  logic ring_rst_n;\n\n  assign ring_rst_n = rst_n;\n"
+  }
+  puts $handle "  $engine #(
     .PORT (\"$port\")
   ) u_engine (.*);
 
@@ -134,6 +141,6 @@ endmodule"
   close $handle
 }
 
-write_top [file join $out_dir mutant_golden.sv] mutant_golden drtx_bist_engine $port
-write_top [file join $out_dir mutant_candidate.sv] mutant_candidate drtx_bist_engine_mutant $port
+write_top [file join $out_dir mutant_golden.sv] mutant_golden drtx_bist_engine $port $ring_reset
+write_top [file join $out_dir mutant_candidate.sv] mutant_candidate drtx_bist_engine_mutant $port $ring_reset
 puts "mutant $name: engine $port, [expr {[llength $edits] / 2}] source edits, files in $out_dir"

@@ -1,5 +1,5 @@
 # ==============================================================================
-# drtx2.toml  Release 2.0 sign-off configuration
+# drtx2.toml  Release 2.1 sign-off configuration
 # ==============================================================================
 
 include = ["signoff/drtx_common.toml", "signoff/drtx2_layout.toml"]
@@ -24,7 +24,7 @@ from_ns  = "virus_start_ns"
 to_ns    = "virus_end_ns"
 
 # ------------------------------------------------------------------------------
-# Goals of release 2.0
+# Goals of release 2.0, held by release 2.1
 # ------------------------------------------------------------------------------
 
 # Core logic power without the pads' load and the SRAMs, at most 90% of

@@ -1,5 +1,5 @@
 # ==============================================================================
-# drtx2_bist_power.toml  Release 2.0 power and drop at BIST activity
+# drtx2_bist_power.toml  Release 2.1 power and drop at BIST activity
 # ==============================================================================
 
 include = ["signoff/drtx_common.toml", "signoff/drtx2_layout.toml"]

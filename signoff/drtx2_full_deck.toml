@@ -1,5 +1,5 @@
 # ==============================================================================
-# drtx2_full_deck.toml  Release 2.0 design rules with the extra rules
+# drtx2_full_deck.toml  Release 2.1 design rules with the extra rules
 # ==============================================================================
 
 include  = ["signoff/drtx_common.toml", "signoff/drtx2_layout.toml"]

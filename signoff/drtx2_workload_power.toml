@@ -1,5 +1,5 @@
 # ==============================================================================
-# drtx2_workload_power.toml  Release 2.0 power at sustained throughput
+# drtx2_workload_power.toml  Release 2.1 power at sustained throughput
 # ==============================================================================
 
 include = ["signoff/drtx_common.toml", "signoff/drtx2_layout.toml"]
