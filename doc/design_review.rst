@@ -13,8 +13,9 @@ that fixes T1 was worked through in the same way, which added E1 and E2,
 and the review of release 1.1 added P1 to P3, with P4 from the power
 recovery plan of release 1.2. The review of release 1.2 added P5 and P6,
 the review of the plan for release 2.0 added D1 to D4, a review of its
-Design Specification section added the G findings, and a reading of the
-release 2.0 hand-off added Q1 to Q3.
+Design Specification section added the G findings, a reading of the
+release 2.0 hand-off added Q1 to Q3, and runs at the chip's ports of release
+2.0.1 with a reading of its status crossing added H1 to H3.
 Table 1 lists every finding with the failing case, its
 severity, the change made and the test or run that covers it. A test named
 ``+test=NAME`` is a run of the top-level testbench. Sign-off items are named
@@ -254,6 +255,21 @@ as the sign-off command reports them.
      - medium
      - ``make glitch-chip`` runs the virus test on the routed netlist without delays and with the typical-corner SDF of the sign-off extraction, and prices each count at the typical corner. Release 2.0 draws 32.84 mW of core logic power with glitches (5.27 mW of glitch power, 3.97 mW of it in the decimator), release 1.1 41.24 mW (3.65 mW). The goal stays measured as sign-off measures it
      - Run power 09 (the run without delays reproduces sign-off's core logic power within 0.11%)
+   * - H1
+     - A ring reset during a BIST run cleared the ring's ends of the start and done toggles while each engine kept its end and its march. The next run could end after 276 to 333 µs, fail on good SRAMs or set no buffer-reset flag, and lanes enabled meanwhile stayed flushed and lost groups without a DISCARDS count until the old march ended
+     - serious
+     - The ring reset, released through a synchronizer in each data domain, resets the data-domain ends of the BIST and status handshakes, and stops the march as a reset of the engine's domain does (Design Specification, section 14.1)
+     - ``+test=bist_ring_reset`` (reset at 20 to 390 µs, then a full run with flags at its start) and ``+test=bist_ring_lanes`` (lanes enabled after the reset) in ``make LAYOUT=drtx2 reset-handshake-runs``, which must fail on release 2.0.1 and pass on release 2.1, and in the sign-off bench
+   * - H2
+     - An ADC reset during a BIST run set no buffer-reset flag, because the line side raised the flag only on a rise of its flush, which the run already held high
+     - medium
+     - A reset of either data domain raises an event held through the reset and taken by that domain's status snapshot; the ring reports each run's start. The line side's edge detector is gone
+     - ``+test=bist_adc_flags`` (ADC reset 5 to 400 µs into a run, one of 3 µs with a FLAGS read during it), in the same runs
+   * - H3
+     - A reset of a data domain cleared the status snapshot asynchronously while the ring could be taking it, so a FRAMES or DISCARDS read could return a mix of the count and 0
+     - medium
+     - The snapshot and the handshake's source end are reset by the ring reset only, and a request is answered by a load and then an acknowledge, both only out of the domain's reset (Design Specification, section 14.2)
+     - Proof in the Design Specification, section 14.2. The status transfer's assertion ``a_snapshot_stable`` holds in every bench run of release 2.1 and was seen failing on release 2.0.1's transfer in ``+test=reset`` and ``+test=reset_min`` with both seeds (run rtl 01). The crossing check passes but leaves the data's stability to the bench
 
 Three mutants of the sign-off draw survive. One of the register file
 (read_now stuck at 1 in the DISCARDS1 latch condition) shows only once a

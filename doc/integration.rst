@@ -11,8 +11,10 @@ ring, seal ring and fill. This document gives what the board, the optical
 module, the receiver and the test floor must provide, and what is delivered
 with the chip. Pin functions, formats and registers are in the Trieste-DRTX
 Interface Specification, and the place of every pad is in the Trieste-DRTX
-Pin List. The notes apply to release 2.0 and to release 2.0.1, which has
-the same layout and corrects only scripts and documents. Release 1.1 differs from release
+Pin List. The notes apply to release 2.1, a new layout of release 2.0.1's
+logic with the resets of the ring's handshakes changed (Interface
+Specification, Table 2 and Table 9), in the same floorplan. Release 2.0.1
+has release 2.0's layout and corrects only scripts and documents. Release 1.1 differs from release
 1.0 only in the SRAMs' BIST_EN timing during a reset (section 6), and
 release 1.2 from release 1.1 only in the sizes of cells, which lower its
 core power (section 1). Release 2.0 is a new layout of release 1.1's logic
@@ -243,6 +245,17 @@ forwarded lane clock shares with the data.
 10 Known limitations
 ====================
 
+- Releases 1.0 to 2.0.1 have three defects that release 2.1 corrects. A
+  ring reset during a BIST run leaves the engines marching, so the next run
+  can end early, fail on good SRAMs or set no buffer-reset flag, and lanes
+  enabled meanwhile lose groups uncounted until the old march ends. An ADC
+  reset during a run sets no buffer-reset flag. A reset of a data-path
+  domain clears the counter snapshot while the ring may take it, so a
+  FRAMES or DISCARDS read in the next few ring_clk periods can return a
+  value that was never counted. With those releases, ring_rst_n must not be
+  asserted during a run, and a counter read within 16 ring_clk periods of a
+  data-path reset must be discarded.
+
 - A reset of a data-path domain during a BIST march leaves the lane's SRAM
   contents undefined until written again, which the buffers' restart makes
   harmless.
@@ -257,8 +270,8 @@ forwarded lane clock shares with the data.
   simulator's inertial delays, and are not signed off.
 - The kit's extra DRC rules run apart from the main sign-off run, because
   they take hours on one core.
-- Events in the three ring_clk periods before a data-path reset may be lost
-  from the counters and flags.
+- Flag events in the 16 ring_clk periods before a reset of their domain or
+  of the ring may be lost.
 - Bounds stated in ring_clk periods assume data clocks at least four times as
   fast as ring_clk.
 - Shift through every scan chain is simulated, but capture patterns are not

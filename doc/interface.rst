@@ -99,12 +99,13 @@ Table 2 gives what a reset of one domain alone does.
                 number keeps counting. The ring sends every configuration register to the line domain again.
    ring_rst_n   The register file returns to its reset values and the ring segment clears. The data path is not
                 reset: it keeps running until the reset values (both lanes disabled) have been transferred to it.
-                The ring reset flag is set.
+                A BIST run in progress stops as for a reset of each data-path domain (section 8) and the lane
+                buffers are released. BIST_STATUS reads 0. The ring reset flag is set.
    ============ ==================================================================================================
 
-A flag event or counter step that occurs in the three ring_clk periods before
-a reset of its own domain may be lost, because the snapshot that carries it is
-cleared by that reset.
+A flag event in the 16 ring_clk periods before a reset of its own domain may
+be lost. The domain's counters read 0 from three ring_clk periods after its
+reset pin falls until its first snapshot after the reset.
 
 After a reset of the ADC or line domain, neither lane starts a frame until the
 configuration has been transferred into that domain again, so the data path
@@ -395,7 +396,10 @@ unmapped addresses are ignored, and unmapped addresses read 0.
 
 A flag is set by an event in the data path: a discarded group (overflow), a
 rise of the synchronized hold (hold), or the lane buffer emptied by a reset of
-either side or by BIST (buffer reset). A hold that stays high after a FLAGS
+either side or by BIST (buffer reset). Both buffers are emptied together, so
+both buffer-reset flags are set together. A reset of the ADC or line domain
+sets them once that domain has left reset, even if the buffers were already
+held empty. A hold that stays high after a FLAGS
 read does not set the hold flag again, but a hold that is high when the line
 domain leaves reset sets it again. A run sets the buffer-reset flags once, at
 its start. The ring reset flag is set by ring_rst_n. Flag events in the 16
@@ -503,12 +507,15 @@ resource.
    Command with a wrong check                        Ignored; response bit 31 set.
    Reset of a data-path domain during a BIST run     The engine of that domain stops at once. Its memory
                                                      enables fall with the reset, and BIST_EN falls at the
-                                                     next rising edge of the domain's clock (section 8). Busy
-                                                     clears and done sets, as at the end of a run. The run's
-                                                     pass and fail bits are not valid, and the run must be
-                                                     requested again. The SRAMs under test are left with
-                                                     undefined contents, which no later read uses before a
-                                                     write.
+                                                     next rising edge of the domain's clock (section 8). The
+                                                     march that it stops is reported failed. Busy clears and
+                                                     done sets, as at the end of a run. The run's pass and
+                                                     fail bits are not valid, and the run must be requested
+                                                     again. The SRAMs under test are left with undefined
+                                                     contents, which no later read uses before a write.
+   Ring reset during a BIST run                      Both engines stop as for a reset of their own domains.
+                                                     The lane buffers are released and BIST_STATUS reads 0.
+                                                     A new request runs in full.
    Hold that rises as a frame ends                   The frame is sent again unless the hold was seen after the
                                                      commit (section 6.4).
    ================================================= ===========================================================

@@ -263,7 +263,9 @@ edge than sg13g2_buf_4 shortens only the second figure.
 
 Each domain has its own active-low reset pin, asserted asynchronously and
 released through a two-stage synchronizer in that domain. Test mode bypasses
-the synchronizers. The minimum reset length of four ring_clk periods (160 ns)
+the synchronizers. From release 2.1 the ring reset pin is also released through
+a synchronizer in each data-path domain, which resets that domain's end of
+the ring's handshakes (section 14). The minimum reset length of four ring_clk periods (160 ns)
 follows from the slowest observer. A data-path reset must be seen by the ring
 domain, whose two-stage synchronizer at 40 ns needs a pulse of more than two
 periods to be caught for certain, and by the other data-path domain, which at
@@ -1050,3 +1052,100 @@ The goal itself stays measured as the sign-off command measures it. The
 measurement holds for the typical corner and the simulator's inertial
 delays, which drop pulses shorter than a cell's delay (run power 09,
 section 7).
+
+14 Release 2.1: Reset Handshakes
+================================
+
+Release 2.1 is release 2.0.1 with one logic change, laid out anew by the
+release 2.0 flow with the same floorplan, settings and goals. It closes
+review findings H1 to H3. The change makes every handshake between the ring
+and a data-path domain consistent when either end is reset alone, sets the
+buffer-reset flags for every emptying of the lane buffers, and keeps the
+status snapshot unchanged while the ring may capture it.
+
+14.1 Handshake resets
+---------------------
+
+The ring reset pin also resets the data-path ends of the BIST and status
+handshakes. Two more reset synchronizers (u_adc_ring_reset_sync and
+u_line_ring_reset_sync) release it in the ADC and line domains, with the
+same test bypass as the others. Table 23 gives the reset of each part of a
+handshake.
+
+.. table:: Table 23. Resets of the ring handshakes
+
+   ============================== ============================== ================================
+   Part                           Reset by                       Domain
+   ============================== ============================== ================================
+   BIST sequencer, start and      ring                           ring_clk
+   flush request
+   Engine's flush and start       ring, synchronized             adc_clk (A), line_clk (B)
+   synchronizers, last start,
+   done, passed
+   Engine's march, memory         own domain or ring             adc_clk (A), line_clk (B)
+   enables, compare pipeline
+   Status request synchronizer,   ring, synchronized             adc_clk, line_clk
+   acknowledge, snapshot
+   Status event accumulator       own domain                     adc_clk, line_clk
+   Configuration handshake        unchanged from release 1.0     ring and destination
+   ============================== ============================== ================================
+
+The engine's march is reset by u_adc_bist_reset_sync or
+u_line_bist_reset_sync, whose pin input is the domain's reset pin ANDed
+with ring_rst_n. Combining the pins ahead of one synchronizer keeps a gate
+out of the synchronized reset, which a change of two synchronizer outputs
+at one edge could otherwise pulse.
+
+A ring reset therefore stops a march as a reset of the engine's own domain
+does, with BIST_EN falling one edge after the memory enables (section 11.1),
+and clears both ends of every toggle. After it the flush acknowledge is low,
+so the lane buffers are released, and the next request runs in full.
+
+A reset of a data-path domain alone stops that engine's march but leaves the
+engine's handshake state. Once the domain has left reset, the engine finds a
+start taken and not yet reported with no march running. It then toggles done
+with passed low, one cycle after a register of the march domain has marked
+it. The ring takes this as the end of that march with a failure, and the
+run goes on to its end. The engine's clock gate stays open while a taken
+start is unreported. Passed changes only when a march is taken, on a
+mismatch and at this report, never while the ring may read it.
+
+Every cause that empties the lane buffers empties both, so both
+buffer-reset flags are set together. A reset of a data-path domain sets a
+register of that domain that is held high through the reset and cleared at
+its first edge afterwards. The status transfer of that domain takes it as an
+event once the domain is out of reset. The ring itself reports the start of
+each BIST run, as busy rises. Each emptying is reported once, whether or not
+the buffers were already held empty.
+
+14.2 Status snapshot
+--------------------
+
+The ring takes a snapshot only at an edge where its synchronized acknowledge
+equals its request, and toggles the request at that edge. The snapshot
+registers (snap_count and snap_events) and the acknowledge are reset only by
+the ring reset, synchronized into the source domain, so a reset of the
+source domain never changes them. The source answers a request in two steps
+and only out of its own reset: it loads the snapshot at one edge and
+toggles the acknowledge at the next. Both steps are enabled by a register
+(src_up) that the source's reset can only clear.
+
+The snapshot registers therefore change only at a load, and a load happens
+only while the request differs from the acknowledge. In that state the ring
+waits, because its synchronized acknowledge still equals the acknowledge
+before the load. The ring can take the new value no earlier than two
+ring_clk edges after the acknowledge toggles, which is one adc_clk or
+line_clk cycle after the load, and the next load follows the ring's next
+toggle through two source-domain synchronizer stages. The data is thus
+stable for at least two ring_clk periods before, and two source clock
+periods after, each edge at which the ring takes it.
+
+A reset of the source domain that clears the counters at a load edge can
+load a mix of old and cleared bits, but the acknowledge does not toggle,
+because src_up is cleared and held low, and the load is repeated after the
+reset before anything is acknowledged. A reset between the load and the
+toggle stops the toggle in the same way. The ring reset clears the snapshot
+only while the ring's own registers are held in reset. Each snapshot is
+acknowledged once and taken once, so no event is returned twice. While the
+source domain is in reset the ring reads its counts as 0, from its own
+synchronized copy of that reset.

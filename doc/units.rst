@@ -99,7 +99,6 @@ on line_clk, reset by the line domain's synchronized ``line_rst_n``.
    cfg_valid_line               cfg transfer -> lane      Configuration received since reset
    frames_count[31:0]           lane -> status            FRAMES counter
    hold_event                   lane -> status            Pulse on each rise of the synchronized hold
-   buffer_reset_event           lane -> status            Pulse when the line side starts a flush
    bist_flush_adc               BIST -> lane              Hold the write side empty (ADC domain)
    bist_flush_line              BIST -> lane              Hold the read side empty (line domain)
    ============================ ========================= ===================================================
@@ -119,6 +118,16 @@ destination. There is one instance for the ADC domain and one for the line
 domain. Each watches its destination's reset state through a synchronizer and
 resends after that domain leaves reset. drtx_status_transfer takes a snapshot
 of one domain's counters and event bits in a loop and hands it to the ring.
+
+Each data domain has two more reset synchronizers for its ends of the
+ring's handshakes. One releases ring_rst_n into the domain and resets the
+BIST engine's handshake registers and the status transfer's request
+synchronizer, acknowledge and snapshot. The other releases the domain's
+reset pin ANDed with ring_rst_n and resets the engine's march. Each data
+domain raises a reset event that its status transfer carries to both
+buffer-reset flags, and the ring sets them itself at the start of a BIST
+run. In releases 1.0 to 2.0.1 the lane sent a buffer_reset_event pulse to
+the line status transfer when the line side started a flush.
 
 The BIST controller requests runs from the engines with toggles and reads a
 done toggle and a fail bit back. It also drives bist_flush through a

@@ -47,10 +47,13 @@ step eco_function signoff run signoff/drtx_eco.toml --only lock,design,bench -j 
 step power_function signoff run signoff/drtx_power.toml --only lock,design,bench -j 8 \
   --out "$LOG_DIR/signoff_power_function"
 
-# Release 2.0: its own patched copy of the sources and its testbench
+# Release 2.1: its own patched copy of the sources and its testbench, and
+# the resets during BIST that fail on release 2.0.1
 step drtx2_sources make LAYOUT=drtx2 drtx2-sources
 step drtx2_function signoff run signoff/drtx2.toml --only lock,design,bench -j 8 \
   --out "$LOG_DIR/signoff_drtx2_function"
+step drtx2_counter_tb make LAYOUT=drtx2 counter-tb
+step drtx2_reset_runs make LAYOUT=drtx2 reset-handshake-runs
 
 # ==============================================================================
 # Flow through global placement
