@@ -271,7 +271,7 @@ as the sign-off command reports them.
      - The snapshot and the handshake's source end are reset by the ring reset only, and a request is answered by a load and then an acknowledge, both only out of the domain's reset (Design Specification, section 14.2)
      - Proof in the Design Specification, section 14.2. The status transfer's assertion ``a_snapshot_stable`` holds in every bench run of release 2.1 and was seen failing on release 2.0.1's transfer in ``+test=reset`` and ``+test=reset_min`` with both seeds (run rtl 01). The crossing check passes but leaves the data's stability to the bench
 
-Three mutants of the sign-off draw survive. One of the register file
+Three mutants of release 2.0's draw survive. One of the register file
 (read_now stuck at 1 in the DISCARDS1 latch condition) shows only once a
 high half changes, after 65,536 events, which no top-level run reaches. The
 register file testbench catches it and the same stuck-at in the other three
@@ -285,3 +285,16 @@ counts as a survivor there. One of engine A (the settle count held in IDLE
 and MARCH) lengthens each march by six adc_clk cycles, which lies inside the
 bounds of the Interface Specification, section 8, so no test of specified
 behaviour can catch it.
+
+Release 2.1's draw keeps the engine mutants above and adds three survivors
+in the new logic, each of which changes only when something happens,
+within every bound that the Interface Specification gives. The ADC status
+transfer's acknowledge without its reset starts from the reset value in a
+two-state run, and after a ring reset it delays the first snapshot by at
+most one exchange. Engine B's register that marks the first cycle after a
+reset, without its reset, lets the engine take a start or report a stopped
+march one cycle earlier after a line reset. The line engine's reset
+synchronizer with its test bypass stuck on releases the march's reset
+straight from the pins, two cycles earlier and unsynchronized, which a
+zero-delay run cannot tell from a synchronized release. No test of
+specified behaviour catches them, and they stay listed as survivors.

@@ -33,27 +33,28 @@ per edge. Every core supply pad must be bonded, because the static drop
 analysis feeds each rail at all five of its pads.
 
 Table 1 gives the power under the power-virus stimulus at the typical corner
-of releases 1.1, 1.2 and 2.0 (sign-offs 04, 05 and 06), with the 2.0 mW that
-the specification adds to each SRAM for accesses that the virus cannot
-reach.
+of releases 1.1, 1.2, 2.0 and 2.1 (sign-offs 04, 05, 06 and 08), with the
+2.0 mW that the specification adds to each SRAM for accesses that the virus
+cannot reach.
 
 .. table:: Table 1. Power at virus activity, typical corner
 
-   ============================== =========== =========== =========== ===========================================
-   Part                           Release 1.1 Release 1.2 Release 2.0 Current, release 2.0
-   ============================== =========== =========== =========== ===========================================
-   Core logic                     37.6 mW     35.6 mW     27.6 mW     23.0 mA on each core rail at 1.2 V
-   SRAMs                          17.6 mW     17.6 mW     17.6 mW     14.7 mA
-   Output and input pads          76.9 mW     76.9 mW     76.9 mW     from the pads' Liberty, at a 5 pF board load
-   Chip                           132.1 mW    130.1 mW    122.1 mW
-   ============================== =========== =========== =========== ===========================================
+   ============================== =========== =========== =========== =========== ===========================================
+   Part                           Release 1.1 Release 1.2 Release 2.0 Release 2.1 Current, release 2.1
+   ============================== =========== =========== =========== =========== ===========================================
+   Core logic                     37.6 mW     35.6 mW     27.6 mW     27.7 mW     23.0 mA on each core rail at 1.2 V
+   SRAMs                          17.6 mW     17.6 mW     17.6 mW     17.6 mW     14.7 mA
+   Output and input pads          76.9 mW     76.9 mW     76.9 mW     76.9 mW     from the pads' Liberty, at a 5 pF board load
+   Chip                           132.1 mW    130.1 mW    122.1 mW    122.1 mW
+   ============================== =========== =========== =========== =========== ===========================================
 
 The core logic figure is that of the sign-off power check, which runs
 without cell delays and so counts no glitch power. Measured on the routed
-chip with typical-corner delays, glitches add 5.3 mW to release 2.0's core
-logic, which then draws 32.8 mW (27.4 mA on each core rail), and 3.6 mW to
+chip with typical-corner delays, glitches add 5.3 mW to release 2.1's core
+logic, which then draws 33.0 mW (27.5 mA on each core rail), and 3.6 mW to
 release 1.1's, which draws 41.2 mW (Trieste-DRTX Design Specification,
-section 13.7). Supply design should take the figure with glitches.
+section 13.7, and run power 10). Supply design should take the figure with
+glitches.
 
 The analysis does not split the pads' own power between the core and I/O
 supplies. At 3.3 V it would be at most 23 mA on IOVDD.
@@ -156,9 +157,10 @@ data clock plus 100 ring_clk periods. Done and pass then show the result, and
 bits [7:4] name the engine and lane that failed. A reset of a data-path
 domain during a run voids it: request the run again. From release 1.1 such a
 reset keeps the SRAMs' rule of a quiet cycle on each side of a BIST_EN
-change, and release 1.0 broke it. At BIST activity the chip draws 86.3 mW at
-the typical corner in release 2.0 (sign-off 06), 94.2 mW in release 1.2 and
-96.4 mW in release 1.1.
+change, and release 1.0 broke it. From release 2.1 a ring reset stops a run
+as well, and the run must be requested again. At BIST activity the chip
+draws 86.4 mW at the typical corner in release 2.1 (sign-off 08), 94.2 mW in
+release 1.2 and 96.4 mW in release 1.1.
 
 7 Test
 ======
@@ -166,9 +168,9 @@ the typical corner in release 2.0 (sign-off 06), 94.2 mW in release 1.2 and
 test_mode and scan_en must be tied low on the application board. On a tester,
 test_mode high bypasses the reset synchronizers and routes the eight scan
 outputs to their pins, and scan_en high shifts every chain at up to 20 MHz.
-The chains, their pins and their lengths (435, 435, 435, 435, 435, 434,
-1000 and 337 flip-flops in release 2.0) are given in the Pin List. Shifting
-through every chain is simulated on the placed netlist of release 2.0, in
+The chains, their pins and their lengths (437, 437, 437, 437, 436, 436,
+1003 and 342 flip-flops in release 2.1) are given in the Pin List. Shifting
+through every chain is simulated on the placed netlist of release 2.1, in
 which every register, the four BIST_EN trail registers included, is in a
 chain. In releases 1.1 and 1.2 the trail registers are in no chain. Capture
 patterns and fault coverage are not part of this delivery.
@@ -176,27 +178,25 @@ patterns and fault coverage are not part of this delivery.
 8 Static drop
 =============
 
-At the power-virus workload of release 2.0 the worst static drop is 3.49 mV
-(0.29%) on VDD, at _21444_ (sg13g2_xnor2_1) at (609.6, 2241.9) µm, and
-3.46 mV (0.29%) on VSS, at clkbuf_3_0__f__00604_ (sg13g2_buf_16) at
-(815.3, 1648.5) µm (sign-off 06). Static drop is linear in current, so at
-1.25 times the virus power it is 4.37 mV and 4.32 mV against the
-specification's 2% (24 mV). Both peaks lie in the decimator along the west
-edge, which has no core supply pad. Release 1.2 gave 4.23 mV on VDD and
-4.01 mV on VSS (sign-off 05). The Trieste-DRTX drop maps of release 2.0 are
-``doc/drop_vdd.png`` and ``doc/drop_vss.png``.
+At the power-virus workload of release 2.1 the worst static drop is 3.58 mV
+(0.30%) on VDD and 3.66 mV (0.30%) on VSS, both at clkbuf_2_1_0__00602_
+(sg13g2_buf_16), an adc_clk tree buffer at (815.8, 2060.6) µm (sign-off 08).
+Static drop is linear in current, so at 1.25 times the virus power it is
+4.48 mV and 4.57 mV against the specification's 2% (24 mV). Both peaks lie
+in the decimator along the west edge, which has no core supply pad. Release
+1.2 gave 4.23 mV on VDD and 4.01 mV on VSS (sign-off 05). The Trieste-DRTX
+drop maps of release 2.1 are ``doc/drop_vdd.png`` and ``doc/drop_vss.png``.
 
-Each rail carries 37.7 mA at virus power in release 2.0, against 44.3 mA in
+Each rail carries 37.7 mA at virus power in release 2.1, against 44.3 mA in
 release 1.2 and 46.0 mA in release 1.1. The east pad carries about half of
 it and the two pads at the west end of the south edge most of the rest. Run
 ir 01 gives the current of every supply pad of release 1.0.
 
 At BIST activity, with one lane's four SRAMs accessed every cycle, the chip
-draws 86.3 mW and the worst drop is 4.69 mV (0.39%) on VDD, at
-clkbuf_6_3__f__00604_ (sg13g2_buf_8), and 4.55 mV (0.38%) on VSS, 5.86 mV at
-1.25 times (sign-off 06, ``doc/drop_bist_vdd.png`` and
-``doc/drop_bist_vss.png``). This is above the virus figure, so BIST sets
-the signed-off drop.
+draws 86.4 mW and the worst drop is 4.80 mV (0.40%) on VDD and 4.79 mV
+(0.40%) on VSS, at the same buffer, 6.00 mV at 1.25 times (sign-off 08,
+``doc/drop_bist_vdd.png`` and ``doc/drop_bist_vss.png``). This is above the
+virus figure, so BIST sets the signed-off drop.
 
 9 Hand-off views
 ================
@@ -259,17 +259,17 @@ forwarded lane clock shares with the data.
 - A reset of a data-path domain during a BIST march leaves the lane's SRAM
   contents undefined until written again, which the buffers' restart makes
   harmless.
-- The four BIST_EN trail registers are scanned in release 2.0, but not in
+- The four BIST_EN trail registers are scanned from release 2.0, but not in
   releases 1.1 and 1.2.
 - Release 1.2's core logic draws 35.6 mW at virus activity, above the aim of
-  33.8 mW (Trieste-DRTX Design Specification, section 12). Release 2.0 draws
-  27.6 mW without glitch power, and 32.8 mW with it, measured at the typical
+  33.8 mW (Trieste-DRTX Design Specification, section 12). Release 2.1 draws
+  27.7 mW without glitch power, and 33.0 mW with it, measured at the typical
   corner only.
 - The signed-off power figures count no glitch power; the glitch figures of
   section 1 come from one simulated window at the typical corner, with the
   simulator's inertial delays, and are not signed off.
 - The kit's extra DRC rules run apart from the main sign-off run, because
-  they take hours on one core.
+  they take hours on one core. They were not run on release 2.1's GDS.
 - Flag events in the 16 ring_clk periods before a reset of their domain or
   of the ring may be lost.
 - Bounds stated in ring_clk periods assume data clocks at least four times as

@@ -1149,3 +1149,31 @@ only while the ring's own registers are held in reset. Each snapshot is
 acknowledged once and taken once, so no event is returned twice. While the
 source domain is in reset the ring reads its counts as 0, from its own
 synchronized copy of that reset.
+
+14.3 Layout and result
+----------------------
+
+The change adds 19 registers (3,965 in all) and 21 synthesized cells. The
+release 2.0 flow laid it out with no change of setting, and every register
+is in a scan chain. Release 2.1 meets release 2.0's three goals and every
+limit (sign-off 08). Table 24 gives its main figures against release 2.0.
+
+.. table:: Table 24. Release 2.1 against release 2.0
+
+   ================================ ================ ================
+   Figure                           Release 2.0      Release 2.1
+   ================================ ================ ================
+   Core logic power, virus          27.61 mW         27.66 mW
+   Setup slack, slow corner         +1.175 ns        +1.062 ns
+   Hold slack, fast corner          +0.094 ns        +0.078 ns
+   Registers                        3,946            3,965
+   Synthesized cells (sign-off)     17,387           17,408
+   Worst SRAM read slack            +1.381 ns        +1.427 ns
+   Clock skew, worst domain         0.323 ns         0.173 ns
+   Static drop, 1.25 x BIST         5.86 mV          6.00 mV
+   ================================ ================ ================
+
+The worst setup path is again a BIST port A compare, now 0.062 ns over the
+1.0 ns goal, and the worst hold path is engine B's address into an SRAM's
+BIST port, 2.5 ps over the 0.076 ns goal. Neither path passes through the
+new logic.

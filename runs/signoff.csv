@@ -30,20 +30,20 @@ drtx2,bench_virus_sram_write_pct,25.8
 drtx2,bench_virus_start_ns,54644
 drtx2,bench_workload_end_ns,211744
 drtx2,bench_workload_start_ns,32384
-drtx2,cell_area_um2,432544
+drtx2,cell_area_um2,438101
 drtx2,core_area_um2,4.9368e+06
-drtx2,core_logic_power_mw,27.6074
+drtx2,core_logic_power_mw,27.6576
 drtx2,die_area_um2,8.79158e+06
-drtx2,excepted_endpoints,9280
+drtx2,excepted_endpoints,10162
 drtx2,exceptions,32
-drtx2,hold_slack_ns,0.093921
+drtx2,hold_slack_ns,0.078495
 drtx2,max_delays_ns,10
 drtx2,period_ns,10
-drtx2,power_mw,122.081
-drtx2,setup_slack_ns,1.1749
-drtx2,synth_cells,17387
-drtx2,timed_endpoints,39104
-drtx2,wire_length_um,1.97616e+06
+drtx2,power_mw,122.128
+drtx2,setup_slack_ns,1.06192
+drtx2,synth_cells,17408
+drtx2,timed_endpoints,39250
+drtx2,wire_length_um,2.03699e+06
 drtx_eco,bench_bist_march_end_ns,98301
 drtx_eco,bench_bist_march_start_ns,72702
 drtx_eco,bench_payload_mbps,1625
