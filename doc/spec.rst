@@ -1144,7 +1144,9 @@ A reset of the source domain that clears the counters at a load edge can
 load a mix of old and cleared bits, but the acknowledge does not toggle,
 because src_up is cleared and held low, and the load is repeated after the
 reset before anything is acknowledged. A reset between the load and the
-toggle stops the toggle in the same way. The ring reset clears the snapshot
+toggle stops the toggle in the same way. A reset at the toggle's own edge
+can leave the acknowledge either way, but the snapshot was loaded whole one
+cycle before. The ring reset clears the snapshot
 only while the ring's own registers are held in reset. Each snapshot is
 acknowledged once and taken once, so no event is returned twice. While the
 source domain is in reset the ring reads its counts as 0, from its own

@@ -39,3 +39,5 @@ signoff_07_release_2_0_1,all four releases from a clean clone of release 2.0.1: 
 rtl_01_reset_handshakes,RTL runs: 16 resets of the ring or the ADC domain during BIST fail on release 2.0.1 and pass on release 2.1; snapshot assertion seen failing on release 2.0.1's transfer,-,-,-,-,-,-,rtl_01_reset_handshakes.rst
 route_10_release_2_1,release 2.1 layout by release 2.0's flow: floorplan check passed; no overflow; no routing violation,1.062,0.000,0.078,0,0,2551440,route_10_release_2_1.rst
 power_10_glitch_release_2_1,routed release 2.1: virus test without delays and with typical-corner SDF; core logic with glitches 32.96 mW (glitch 5.33 mW),1.062,0.000,0.078,0,0,2551440,power_10_glitch_release_2_1.rst
+drc_05_drtx2_1_full_deck,release 2.1 GDS: kit deck with extra rules (0 markers),1.062,0.000,0.078,0,0,2551440,drc_05_drtx2_1_full_deck.rst
+signoff_08_release_2_1,all four releases from a clean clone of release 2.1: SIGNOFF PASS at drtx drtx_eco and drtx2; OPEN at drtx_power (its core power goal); release bars pass on drtx2,1.062,0.000,0.078,0,0,2551440,signoff_08_release_2_1.rst
