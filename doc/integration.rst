@@ -245,16 +245,18 @@ forwarded lane clock shares with the data.
 10 Known limitations
 ====================
 
-- Releases 1.0 to 2.0.1 have three defects that release 2.1 corrects. A
+- Releases 1.0 to 2.0.1 have four defects that release 2.1 corrects. A
   ring reset during a BIST run leaves the engines marching, so the next run
   can end early, fail on good SRAMs or set no buffer-reset flag, and lanes
   enabled meanwhile lose groups uncounted until the old march ends. An ADC
   reset during a run sets no buffer-reset flag. A reset of a data-path
   domain clears the counter snapshot while the ring may take it, so a
   FRAMES or DISCARDS read in the next few ring_clk periods can return a
-  value that was never counted. With those releases, ring_rst_n must not be
-  asserted during a run, and a counter read within 16 ring_clk periods of a
-  data-path reset must be discarded.
+  value that was never counted. A counter read while its domain is in
+  reset, or before the domain's first snapshot after the reset, can return
+  the count from before the reset. With those releases, ring_rst_n must not
+  be asserted during a run, and a counter read during a data-path reset, or
+  within 16 ring_clk periods after it, must be discarded.
 
 - A reset of a data-path domain during a BIST march leaves the lane's SRAM
   contents undefined until written again, which the buffers' restart makes
@@ -269,7 +271,7 @@ forwarded lane clock shares with the data.
   section 1 come from one simulated window at the typical corner, with the
   simulator's inertial delays, and are not signed off.
 - The kit's extra DRC rules run apart from the main sign-off run, because
-  they take hours on one core. They were not run on release 2.1's GDS.
+  they take hours on one core.
 - Flag events in the 16 ring_clk periods before a reset of their domain or
   of the ring may be lost.
 - Bounds stated in ring_clk periods assume data clocks at least four times as

@@ -104,8 +104,8 @@ Table 2 gives what a reset of one domain alone does.
    ============ ==================================================================================================
 
 A flag event in the 16 ring_clk periods before a reset of its own domain may
-be lost. The domain's counters read 0 from three ring_clk periods after its
-reset pin falls until its first snapshot after the reset.
+be lost. From release 2.1, the domain's counters read 0 from three ring_clk
+periods after its reset pin falls until its first snapshot after the reset.
 
 After a reset of the ADC or line domain, neither lane starts a frame until the
 configuration has been transferred into that domain again, so the data path

@@ -9,9 +9,10 @@ RTL 01: Reset Handshakes, RTL Runs
 1 Cause
 =======
 
-Three defects of release 2.0.1 (and of releases 1.0 to 1.2, which share the
+Four defects of release 2.0.1 (and of releases 1.0 to 1.2, which share the
 logic) came from the resets of the handshakes between the ring and the data
-domains.
+domains. The runs of this record were made for the first three; the fourth
+was found after them.
 
 A ring reset cleared the BIST sequencer's start toggles, flush request and
 run index, while each engine, reset only by its own domain, kept its last
@@ -31,6 +32,14 @@ source domain's reset. A reset falling at the ring edge that takes the
 snapshot could load a mix of the count and 0 into the ring, which a
 zero-delay run cannot show.
 
+The same reset cleared the acknowledge, while the ring's request was cleared
+only by the ring reset. A request that stood at 1 as the source domain
+entered reset waited through the whole reset, so the ring kept the count it
+had taken last, and returned it to reads during the reset and up to the
+first snapshot after it, against the Interface Specification, section 7.4
+(values at most 16 ring_clk periods old). No run of this record shows it;
+the cause was read from release 2.0.1's and release 2.1's status transfers.
+
 2 Fix
 =====
 
@@ -42,7 +51,8 @@ done and failed. A reset of either data domain raises a buffer-reset event
 held through the reset and carried by that domain's status snapshot, and the
 ring reports each run's start. The snapshot is reset by the ring reset only,
 and the source answers a request with a load and then an acknowledge, both
-only out of its own reset. The Design Specification, section 14, gives the
+only out of its own reset; while the source domain is in reset, the ring
+reads its counts as 0. The Design Specification, section 14, gives the
 design and the proof of the snapshot's stability.
 
 3 Runs
@@ -123,3 +133,7 @@ hold window rests on the proof of the Design Specification, section 14.2.
 A data-path reset held across a ring reset and released after it is
 modelled by the testbench's flag checks but driven by no run. The buffer
 flags may also show while the reset is held; on release 2.1 they never did.
+No run of the bench reads FRAMES or DISCARDS while its domain is in reset,
+or before the domain's first snapshot after the reset, so release 2.1's
+rule that the counts then read 0 (Interface Specification, section 2.2) is
+not run by the bench.
